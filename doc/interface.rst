@@ -71,9 +71,12 @@ reply bits   field      meaning
 
 A stream start (op 3) tells the block that the transmitter restarted with it, so the rows before the
 first row are zeros. It is accepted only before the first row after a reset, and sets the stream
-start flag until the next reset. A write to a read-only register, a read and clear of a register
-that is not a counter, any access to an address above 8, a stream start after the first row, an
-undefined op and a schedule or enable write that makes the schedule illegal are refused.
+start flag until the next reset. Its reply carries the addressed register's value like a read, so
+its address field must be 8 or less.
+
+These accesses are refused: a write to a read-only register, a read and clear of a register that is
+not a counter, any access to an address above 8, a stream start after the first row, an undefined
+op, and a schedule or enable write that makes the schedule illegal.
 
 Registers
 ---------
@@ -81,7 +84,7 @@ Registers
 ============ =========== ====== ==================================================================
 address      name        access contents
 ============ =========== ====== ==================================================================
-0            schedule    rw     position ``q_e`` of decoder ``e`` in bits ``6e+5:6e``, 0 to 35
+0            schedule    rw     position ``q_e`` of decoder ``e`` in bits ``6e+5:6e``
 1            enable      rw     decoder enables in bits ``E-1:0``
 2            corrected   rc     corrections granted
 3            failed      rc     decodes that found a failure
@@ -92,7 +95,8 @@ address      name        access contents
 8            status      ro     bits 3:0 E, bit 8 stream start flag
 ============ =========== ====== ==================================================================
 
-Bits above those listed read as zero and are ignored on a write. The counters are 32 bits wide and
+Bits above those listed read as zero and are ignored on a write. The legality rule looks only at
+enabled decoders, so a disabled decoder may hold any position from 0 to 63, and it reads nothing. The counters are 32 bits wide and
 wrap. After reset the schedule is 0, 6, 12, 18, 24, 30, all decoders are enabled, the counters are
 zero and the stream start flag is clear. The specification's counter table says at which row edge
 each counter counts. A write takes effect before the next row advance, and a read and clear returns
