@@ -129,7 +129,8 @@ Window
 
 The window is a shift register of 36 entries. Position 0 holds the newest row. An entry holds the
 row's 17-bit syndrome, six log slots of a 7-bit real-bit number and a valid bit each, a row-valid
-bit, a trusted bit and a four-edge history of landed updates. Log slots fill from slot 0 and are
+bit, a trusted bit and a history of the updates that landed at the last three edges. The fourth edge of
+the stale rule is the grant register's own set of updates. Log slots fill from slot 0 and are
 never freed while the row is in the window. At each edge every entry moves one position, entry 0
 takes the row from P3, and the entry at position 35 leaves to L.
 
@@ -195,6 +196,12 @@ last is at most 30. A configuration write that breaks the rule is refused. Note 
 decoders enabled the default is the only legal schedule, and that no seventh decoder fits the rule.
 Schedule and enable writes act on the read stage only. Decodes already in flight finish and land
 as they would have.
+
+The window builds read ports and update targets only for the positions that a legal schedule can
+give: decoder 0 at position 0, and every other decoder at 0 or at an even position from 6 to 30. A
+correction then updates the row it read at an odd position and the row of its other component at an
+even one, which halves the scatter. An enabled decoder at any other position would read nothing,
+and the control unit never lets one get there.
 
 Log apply and output
 ~~~~~~~~~~~~~~~~~~~~
