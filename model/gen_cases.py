@@ -556,8 +556,383 @@ def case_failures():
     return case
 
 
+# directed layouts: every item is a set of row offsets, each with its error bits, and no two
+# items share a row, because each row's decode must see only the errors its item planted there
+class Layout:
+    def __init__(self):
+        self.rows = {}
+
+    def place(self, item):
+        base = 0
+        while any(base + offset in self.rows for offset in item):
+            base += 1
+        for offset, bits in item.items():
+            self.rows[base + offset] = list(bits)
+        return base
+
+    def span(self):
+        return max(self.rows) + 1 if self.rows else 0
+
+
+def group_bits(rng, group, count, payload=False):
+    limit = model.PAYLOAD_BITS - 1 if payload else model.ROW_BITS - 2
+    choices = [bit for bit in range(model.GROUP_BITS * group, model.GROUP_BITS * (group + 1))
+               if bit <= limit]
+    return rng.sample(choices, count)
+
+
+def fails(bits):
+    return model.decode(model.real_syndrome(sum(1 << bit for bit in bits))) is None
+
+
+def s1_pairs():
+    """Two payload bits outside group 0 for every nonzero S1."""
+    pairs = {}
+    for first in range(16, model.PAYLOAD_BITS):
+        for second in range(first + 1, model.PAYLOAD_BITS):
+            s1 = (model.H_REAL[first] ^ model.H_REAL[second]) & 0xFF
+            pairs.setdefault(s1, []).append((first, second))
+    if len(pairs) != 255 or 0 in pairs:
+        raise AssertionError("s1 sweep does not reach every nonzero S1")
+    return pairs
+
+
+S1_PAIRS = s1_pairs()
+
+
+def sweep_items(rng):
+    """Error patterns for one decoder alone at position 0."""
+    items = []
+    delays = model.DELAYS
+
+    # two errors for every S1, and one error on every real bit
+    for s1 in range(1, 256):
+        items.append({0: list(rng.choice(S1_PAIRS[s1]))})
+    for bit in range(model.ROW_BITS):
+        items.append({0: [bit], 1: []} if bit < model.GROUP_BITS else {0: [bit]})
+
+    # One error with the parity bit. Where bit 127 is left in, the row 29 later fails on its own
+    # two errors.
+    for _ in range(6):
+        items.append({0: [rng.randrange(16, model.PAYLOAD_BITS), 127]})
+    for _ in range(2):
+        item = {0: [rng.randrange(16, model.PAYLOAD_BITS), 127]}
+        item[delays[7]] = rng.sample(range(16, model.PAYLOAD_BITS), 2)
+        items.append(item)
+
+    # Rows of five errors fail, so every bit is corrected as a virtual bit of a later row, two
+    # per later row where two fall in one group. Four errors can decode and three never do.
+    remaining = {group: rng.sample(range(16 * group, 16 * group + 16), 16)
+                 for group in range(model.GROUPS)}
+    while any(remaining.values()):
+        groups = sorted((group for group in remaining if remaining[group]),
+                        key=lambda group: -len(remaining[group]))[:3]
+        counts = [min(2, len(remaining[group])) for group in groups[:2]] + [1] * len(groups[2:])
+        if sum(counts) == 4:
+            counts[0] -= 1
+        for _ in range(100):
+            picks = {group: rng.sample(remaining[group], count)
+                     for group, count in zip(groups, counts)}
+            bits = [bit for chosen in picks.values() for bit in chosen]
+            if len(bits) < 5 or fails(bits):
+                break
+        else:
+            raise AssertionError("decoders: no five errors that fail")
+        for group, chosen in picks.items():
+            for bit in chosen:
+                remaining[group].remove(bit)
+        item = {0: bits}
+        for group in picks:
+            item[delays[group]] = []
+        items.append(item)
+
+    # a virtual bit with the parity bit, and three errors whose S1 cancels
+    for _ in range(3):
+        groups = rng.sample(range(1, 7), 3)
+        bits = [group_bits(rng, group, 1, payload=True)[0] for group in groups]
+        item = {0: bits, delays[groups[0]]: [127]}
+        for group in groups[1:]:
+            item[delays[group]] = []
+        items.append(item)
+    placed = 0
+    while placed < 3:
+        bits = rng.sample(range(16, model.PAYLOAD_BITS), 2)
+        s1 = (model.H_REAL[bits[0]] ^ model.H_REAL[bits[1]]) & 0xFF
+        used = (bits[0] // 16, bits[1] // 16)
+        third = [bit for bit in range(16, model.PAYLOAD_BITS)
+                 if model.H_REAL[bit] & 0xFF == s1 and bit // 16 not in used]
+        if bits[0] // 16 == bits[1] // 16 or not third:
+            continue
+        bits.append(third[0])
+        item = {0: bits}
+        for bit in bits:
+            item[delays[bit // 16]] = []
+        items.append(item)
+        placed += 1
+
+    # The owner's log holds five when two virtual corrections of one decode arrive, so only the
+    # first in position order is taken.
+    for _ in range(3):
+        while True:
+            bits = (group_bits(rng, 0, 2, payload=True) + group_bits(rng, 1, 2, payload=True)
+                    + group_bits(rng, 2, 1, payload=True) + group_bits(rng, 3, 2, payload=True))
+            if fails(bits):
+                break
+        items.append({0: bits, delays[0]: [], delays[1]: [], delays[2]: [], delays[3]: []})
+
+    items.sort(key=lambda item: -max(item))
+    return items
+
+
+def emit(case, layout, beats=()):
+    """Rows of a layout, with control beats before the given row offsets."""
+    beats = dict(beats)
+    indices = {}
+    for offset in range(layout.span()):
+        if offset in beats:
+            beats.pop(offset)()
+        indices[offset] = case.row(errors=layout.rows.get(offset, []))
+    if beats:
+        raise AssertionError("beat after the last row of a layout")
+    return indices
+
+
+def single_error_rows(case, count):
+    return [case.row(errors=[case.random.randrange(16, model.PAYLOAD_BITS)]) for _ in range(count)]
+
+
+# each decoder alone at position 0, so that every instance sees every kind of decode
+def case_decoders():
+    case = Case("decoders", 1111, "each decoder alone at position 0 over a sweep of error patterns, "
+                "decoder 5 at 30 re-reading the rows")
+    case.reset(4)
+    case.stream_start()
+    case.note("decoder 0 alone, then schedule 0, 0, 0, 0, 0, 30 with decoder 5 as the second reader")
+    case.write_enable(0x01)
+    case.write_schedule([0, 0, 0, 0, 0, 30])
+    case.write_enable(0x21)
+    clears = []
+    for decoder in range(model.DECODERS):
+        if decoder == model.DECODERS - 1:
+            case.note("decoder 4 alone, then schedule all 0, then decoder 5 alone")
+            case.write_enable(0x10)
+            single_error_rows(case, 8)
+            case.write_schedule([0] * model.DECODERS)
+            single_error_rows(case, 8)
+            case.write_enable(0x20)
+        elif decoder:
+            case.write_enable(1 << decoder | 0x20)
+        beats = [(8 * (index + 1), lambda name=name: clears.append(
+            case.control(OP_READ_CLEAR, ADDRESS[name])))
+            for index, name in enumerate(model.COUNTERS)]
+        layout = Layout()
+        for item in sweep_items(case.random):
+            layout.place(item)
+        case.note(f"decoder {decoder}: {layout.span()} rows, every counter read and cleared")
+        emit(case, layout, beats)
+        case.note("single errors up to the next enable write, so the last decode corrects")
+        single_error_rows(case, 8)
+    case.rows(48)
+    case.note("counters of the last decoder, read and clear, then read again")
+    last = case.read_counters(op=OP_READ_CLEAR)
+    again = case.read_counters()
+    case.run()
+
+    for index in clears + list(last.values()):
+        case.value(index)
+    for name, index in again.items():
+        case.expect(index, refused=False, data=0)
+    counts = {name: [] for name in model.COUNTERS}
+    per_phase = [clears[start:start + len(model.COUNTERS)]
+                 for start in range(0, len(clears), len(model.COUNTERS))]
+    for phase in per_phase[1:] + [list(last.values())]:
+        for name, index in zip(model.COUNTERS, phase):
+            counts[name].append(case.value(index))
+    for name in ("corrected", "failed", "stale", "dropped", "rows"):
+        if not all(counts[name]):
+            raise AssertionError(f"decoders: a phase read {name} as zero: {counts[name]}")
+    case.summary.append(" ".join(f"{name}={values}" for name, values in counts.items()))
+    case.summary.append(f"drop reasons {dict(case.drops())}; rows left wrong "
+                        f"{len(case.clean(case.sent))}")
+    return case
+
+
+# Stale by history: a correction lands on a row two edges after another decoder read it, and that
+# decode would correct the same bit again. Each plan gives the victim's position, the group of the
+# one payload error in row 0, the group of its two other errors, and the group of two errors in
+# row d_g or None. The other errors keep each decode failing until the one that should act.
+STALE_PLANS = (
+    ((0, 6, 12, 18, 24, 30), ((0, 0, 2, None), (6, 5, 4, 0), (12, 0, 2, 0), (18, 2, 3, 0),
+                              (24, 0, 5, 2), (30, 2, 5, 1))),
+    ((0, 8, 14), ((8, 0, 1, None),)),
+    ((0, 10, 20), ((10, 3, 2, 0),)),
+    ((0, 14, 24), ((14, 3, 4, 0),)),
+    ((0, 6, 16), ((16, 0, 3, 0),)),
+    ((0, 6, 20), ((20, 0, 4, 0),)),
+    ((0, 6, 22), ((22, 3, 1, 0),)),
+    ((0, 6, 26), ((26, 4, 1, 0),)),
+    ((0, 6, 28), ((28, 0, 6, 0),)),
+)
+
+
+def configure(case, schedule, enable, state):
+    """Enable decoder 0 alone, write the schedule, then the enables."""
+    schedule = list(schedule)
+    if state == (schedule, enable):
+        return state
+    case.write_enable(0x01)
+    case.rows(8)
+    if state[0] != schedule:
+        case.write_schedule(schedule)
+        case.rows(8)
+    case.write_enable(enable)
+    case.rows(8)
+    return schedule, enable
+
+
+def first_decoders(positions):
+    return list(positions) + [30] * (model.DECODERS - len(positions)), (1 << len(positions)) - 1
+
+
+def miscorrection(rng):
+    """Group-0 bit c and three errors that decode as two real bits x, y outside group 0."""
+    while True:
+        c = rng.randrange(16)
+        first = 16 * rng.randrange(2, 7) + rng.randrange(16)
+        x, y = rng.sample(range(16, model.ROW_BITS - 1), 2)
+        found = model.decode(model.H_REAL[c] ^ model.H_REAL[first] ^ model.H_REAL[x]
+                             ^ model.H_REAL[y])
+        if not found or len(found) != 2 or 255 in found:
+            continue
+        others = [model.position_target(position) for position in found]
+        if any(virtual or bit // 16 < 2 for bit, virtual in others):
+            continue
+        bits = [c, first] + [bit for bit, _ in others]
+        if len(set(bits + [x, y])) == 6:
+            return bits, sorted((x, y))
+
+
+def case_grant():
+    case = Case("grant", 1212, "stale by history at every decoder position, appends on consecutive "
+                "edges to one log")
+    case.reset(4)
+    case.stream_start()
+    state = (list(model.DEFAULT_SCHEDULE), model.ALL_ENABLED)
+    counted = ("corrected", "failed", "stale", "dropped")
+    victims = []
+    clears = []
+    for positions, plans in STALE_PLANS:
+        state = configure(case, *first_decoders(positions), state)
+        for victim, group, first_group, later_group in plans:
+            case.note(f"decoders at {', '.join(map(str, positions))}: the decoder at {victim} reads "
+                      "a row two edges before another correction lands on it")
+            errors = {0: group_bits(case.random, group, 1, payload=True)
+                      + group_bits(case.random, first_group, 2, payload=True)}
+            errors[model.DELAYS[group]] = []
+            if later_group is not None:
+                errors[model.DELAYS[group]] = group_bits(case.random, later_group, 2, payload=True)
+            layout = Layout()
+            layout.place(errors)
+            rows = emit(case, layout)
+            offsets = {0, model.DELAYS[group], model.DELAYS[first_group]}
+            victims.append((positions.index(victim), victim, rows[0], offsets))
+            case.rows(24)
+        for index, name in enumerate(counted):
+            clears.append(case.control(OP_READ_CLEAR, ADDRESS[name]))
+            case.rows(8)
+
+    # Two appends land on a row at one edge and a third at the next, with room in its log. The
+    # decoder at q miscorrects a row to x, y and then takes its group-0 bit c from the next row.
+    appends = []
+    for positions in ((0,), (0, 6)):
+        state = configure(case, *first_decoders(positions), state)
+        bits, pair = miscorrection(case.random)
+        case.note(f"decoders at {', '.join(map(str, positions))}: row with bits {bits} read as "
+                  f"{pair}, then its bit {bits[0]} from the next row")
+        if positions == (0,):
+            errors = {0: [], 1: bits, 2: []}
+        else:
+            errors = {0: group_bits(case.random, 0, 2), 1: bits, 2: group_bits(case.random, 0, 2),
+                      3: []}
+        layout = Layout()
+        layout.place(errors)
+        rows = emit(case, layout)
+        appends.append((positions, rows[1], bits[0]))
+        case.rows(40)
+
+    # A row's fourth log entry, in group 6, is folded into the row 25 later. Decoders 1 and 2 see
+    # three errors, decoder 2 then takes the payload bit z with bit 127.
+    state = configure(case, model.DEFAULT_SCHEDULE, model.ALL_ENABLED, state)
+    while True:
+        first = (group_bits(case.random, 0, 2, payload=True)
+                 + group_bits(case.random, 1, 1, payload=True))
+        z = group_bits(case.random, 6, 1, payload=True)[0]
+        if fails(first + [z, 127]) and fails(first[2:] + [z, 127]):
+            break
+    case.note(f"default schedule: row with bits {first + [z, 127]}, bit {z} logged in slot 3")
+    layout = Layout()
+    layout.place({0: first + [z, 127], 1: [], 5: [], 25: [], 29: []})
+    fold_row = emit(case, layout)[0]
+    case.rows(40)
+
+    # Decoders 0 and 5 at 0 and 12 each give a virtual bit of one owner as correction 1 in one
+    # cycle. The owner's other errors hold off its own decodes, and the second row's real error
+    # r lies in a group that no other row's decode reaches first.
+    state = configure(case, [0, 30, 30, 30, 30, 12], 0x21, state)
+    while True:
+        owner = (group_bits(case.random, 3, 1, payload=True)
+                 + group_bits(case.random, 0, 1, payload=True) + group_bits(case.random, 7, 1))
+        held = (group_bits(case.random, case.random.randrange(4, 7), 1, payload=True)
+                + group_bits(case.random, 0, 2, payload=True)
+                + group_bits(case.random, 1, 1, payload=True))
+        if fails(held) and owner[1] not in held:
+            break
+    case.note(f"decoders 0 and 5 at 0 and 12: owner row with bits {owner}")
+    layout = Layout()
+    other = group_bits(case.random, case.random.randrange(2, 7), 1, payload=True)
+    layout.place({0: owner, 1: held, 2: [], 6: [], 13: other, 29: []})
+    shared_row = emit(case, layout)[0]
+    case.rows(40)
+    case.note("counters after the rows")
+    reads = case.read_counters()
+    case.run()
+
+    events = case.result.receiver.events
+    for decoder, victim, index, offsets in victims:
+        numbers = [case.departed(index).number + offset for offset in offsets]
+        if not any(event[0] == "stale" and event[2] == decoder and event[3] in numbers
+                   for event in events):
+            raise AssertionError(f"grant: no stale decode by the decoder at {victim}")
+    for positions, index, bit in appends:
+        number = case.departed(index).number
+        landings = Counter(event[1] for event in events
+                           if event[0] == "landed" and event[3] == number)
+        edges = sorted(edge for edge, count in landings.items() if count == 2)
+        if not edges or landings.get(edges[0] + 1) != 1:
+            raise AssertionError(f"grant: appends on row {number} with decoders at {positions} "
+                                 f"are not two then one: {dict(landings)}")
+        if bit not in case.departed(index).log:
+            raise AssertionError(f"grant: bit {bit} of row {number} was not taken")
+    if case.departed(fold_row).log[3] != z:
+        raise AssertionError(f"grant: slot 3 of row {case.departed(fold_row).number} is not {z}")
+    number = case.departed(shared_row).number
+    landings = {}
+    for event in events:
+        if event[0] == "landed" and event[3] == number:
+            landings.setdefault(event[1], set()).add(event[2])
+    if {0, 5} not in landings.values():
+        raise AssertionError(f"grant: decoders 0 and 5 do not append to row {number} together")
+    case.summary.append(f"{len(victims)} stale decodes by history; stale counts "
+                        f"{[case.value(index) for index in clears[2::4]]}")
+    case.summary.append(f"drop reasons {dict(case.drops())}; rows left wrong "
+                        f"{len(case.clean(case.sent))}")
+    case.summary.append(" ".join(f"{name}={case.value(index)}" for name, index in reads.items()))
+    return case
+
+
 BUILDERS = (case_workload, case_single_errors, case_random_ber, case_restart, case_reset_mid,
-            case_holds, case_log_full, case_config, case_failures)
+            case_holds, case_log_full, case_config, case_failures, case_decoders,
+            case_grant)
 
 
 def main():
