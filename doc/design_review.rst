@@ -80,10 +80,10 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - With L = 5 and d_max = 29 the legality rule allows only the default schedule at E = 6 and
        none at E = 7.
      - moderate
-     - None to the rule. The rule is kept, because it is what makes the hazard argument hold, and
-       it is applied over the enabled decoders only, so other schedules are legal with fewer
-       decoders enabled. E = 7 is ruled out and E is chosen within 4 to 6.
-     - config (writes of a five-decoder schedule accepted, six-decoder ones refused)
+     - None to the rule, which is kept because the hazard argument rests on it. E = 5 was chosen
+       from the trial synthesis, and with five decoders several schedules are legal (0, 6, 12, 18,
+       30 or 0, 8, 14, 22, 28 besides the default). E = 7 is ruled out.
+     - config (non-default five-decoder schedules accepted, illegal ones refused)
    * - S3
      - The keep-out excludes cells and signal wires but a grid generated over the whole core puts
        supply rails, straps and vias into the monitor's corner.

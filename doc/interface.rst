@@ -84,20 +84,20 @@ Registers
 ============ =========== ====== ==================================================================
 address      name        access contents
 ============ =========== ====== ==================================================================
-0            schedule    rw     position ``q_e`` of decoder ``e`` in bits ``6e+5:6e``
-1            enable      rw     decoder enables in bits ``E-1:0``
+0            schedule    rw     position ``q_e`` of decoder ``e`` (0 to 4) in bits ``6e+5:6e``
+1            enable      rw     decoder enables in bits 4:0
 2            corrected   rc     corrections granted
 3            failed      rc     decodes that found a failure
 4            stale       rc     decodes dropped by the stale rule
 5            dropped     rc     corrections dropped by the grant
 6            tag         rc     bank reads with a tag mismatch
 7            rows        rc     rows taken in
-8            status      ro     bits 3:0 E, bit 8 stream start flag
+8            status      ro     bits 3:0 E (5), bit 8 stream start flag
 ============ =========== ====== ==================================================================
 
 Bits above those listed read as zero and are ignored on a write. The legality rule looks only at
 enabled decoders, so a disabled decoder may hold any position from 0 to 63, and it reads nothing. The counters are 32 bits wide and
-wrap. After reset the schedule is 0, 6, 12, 18, 24, 30, all decoders are enabled, the counters are
+wrap. After reset the schedule is 0, 6, 12, 18, 24, all decoders are enabled, the counters are
 zero and the stream start flag is clear. The specification's counter table says at which row edge
 each counter counts. A write takes effect before the next row advance, and a read and clear returns
 the count and then clears it.

@@ -143,10 +143,15 @@ components of later rows.
 Decoders and schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
-There are E decoders. Decoder ``e`` has a window position ``q_e`` and an enable from the
-configuration registers (default E = 6, positions 0, 6, 12, 18, 24, 30, all enabled). In every
-cycle an enabled decoder reads the entry at ``q_e``. If that entry is a valid, trusted row, this is a
-decode of that row. With the default schedule every row is decoded once by each decoder.
+There are E = 5 decoders. Decoder ``e`` has a window position ``q_e`` and an enable from the
+configuration registers (default positions 0, 6, 12, 18, 24, all enabled). In every cycle an
+enabled decoder reads the entry at ``q_e``. If that entry is a valid, trusted row, this is a decode
+of that row. With the default schedule every row is decoded once by each decoder.
+
+E was set from a trial synthesis of the RTL at the SS corner with LVT and SLVT cells, to come
+nearest the planned 50,000 cells. Counted without buffers and ties, it gave 41,700 cells at E = 4,
+48,700 at E = 5 and 56,600 at E = 6. The RTL takes E from ``DECODERS`` in the code package and
+builds for any E from 4 to 6.
 
 A decode that reads in cycle ``c`` runs three decoder stages, registered at edges ``c+1``, ``c+2``
 and ``c+3``, is granted at edge ``c+4``, and its updates and appends are taken by the window at edge
@@ -192,8 +197,9 @@ in the same cycle.
 
 A schedule is legal when, over the enabled decoders in index order, every position is even, each
 rises by at least L = 5 over the one before, the first is at most 35 - 29 - 5 = 1 (so 0) and the
-last is at most 30. A configuration write that breaks the rule is refused. Note that with all six
-decoders enabled the default is the only legal schedule, and that no seventh decoder fits the rule.
+last is at most 30. A configuration write that breaks the rule is refused. With all five decoders
+enabled several schedules are legal, for example 0, 6, 12, 18, 30 and 0, 8, 14, 22, 28 besides the
+default. No schedule of seven decoders fits the rule.
 Schedule and enable writes act on the read stage only. Decodes already in flight finish and land
 as they would have.
 

@@ -10,7 +10,9 @@ GROUP_MASKS = tuple(0xFFFF << (GROUP_BITS * group) for group in range(GROUPS))
 DELAYS = tuple(4 * group + 1 for group in range(GROUPS))
 WINDOW = 36
 SLOTS = 6
-DECODERS = 6
+DECODERS = 5
+POSITION_BITS = 6
+POSITION_MASK = (1 << POSITION_BITS) - 1
 LOOP = 5
 TRUST_ROWS = 29
 COUNT_LIMIT = 32
@@ -18,7 +20,7 @@ TAG_MODULUS = 128
 BANK_WORDS = 32
 DELAY_WORDS = 64
 APPENDS_PER_ROW = 2
-DEFAULT_SCHEDULE = (0, 6, 12, 18, 24, 30)
+DEFAULT_SCHEDULE = tuple(6 * decoder for decoder in range(DECODERS))
 ALL_ENABLED = (1 << DECODERS) - 1
 COUNTER_MASK = (1 << 32) - 1
 DATA_MASK = (1 << 64) - 1
@@ -302,13 +304,13 @@ class GrantResult:
 
 
 def schedule_fields(value):
-    return [(value >> (6 * decoder)) & 0x3F for decoder in range(DECODERS)]
+    return [(value >> (POSITION_BITS * decoder)) & POSITION_MASK for decoder in range(DECODERS)]
 
 
 def pack_schedule(positions):
     value = 0
     for decoder, position in enumerate(positions):
-        value |= (position & 0x3F) << (6 * decoder)
+        value |= (position & POSITION_MASK) << (POSITION_BITS * decoder)
     return value
 
 

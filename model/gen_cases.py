@@ -85,7 +85,8 @@ class Case:
         return index
 
     def write_schedule(self, positions):
-        return self.control(OP_WRITE, ADDRESS_SCHEDULE, model.pack_schedule(positions), width=36)
+        return self.control(OP_WRITE, ADDRESS_SCHEDULE, model.pack_schedule(positions),
+                          width=model.POSITION_BITS * model.DECODERS)
 
     def write_enable(self, enable):
         return self.control(OP_WRITE, ADDRESS_ENABLE, enable, width=model.DECODERS)
@@ -303,7 +304,7 @@ def case_reset_mid():
     case.stream_start()
     first = case.rows(200)
     case.note("enable write two clocks before the reset: no reply, undone")
-    lost = case.write_enable(0x1F)
+    lost = case.write_enable(model.ALL_ENABLED >> 1)
     case.rows(1)
     case.note("reset for 8 clocks; the transmitter keeps encoding")
     case.reset(8, transmitter_runs=True)
@@ -439,15 +440,20 @@ def case_config():
     case = Case("config", 808, "schedule and enable writes, refusals, counters in mid-traffic")
     case.reset(4)
     default = list(model.DEFAULT_SCHEDULE)
+    wide = [0, 6, 12, 18, 30]
+    shifted = [0, 8, 14, 22, 28]
     checks = []
     case.note("schedule and enable writes before the first row")
     checks.append((case.control(OP_READ, ADDRESS_SCHEDULE), False, model.pack_schedule(default)))
-    for positions in ([0, 4, 8, 12, 16, 20], [3, 8, 13, 18, 23, 28], [0, 6, 12, 18, 24, 32],
-                      [2, 8, 14, 20, 26, 32]):
+    for positions in ([0, 4, 8, 12, 16], [3, 8, 13, 18, 23], [0, 6, 12, 18, 32],
+                      [2, 8, 14, 20, 26], [0, 12, 6, 18, 24]):
         checks.append((case.write_schedule(positions), True, 0))
-    checks.append((case.write_schedule(default), False, model.pack_schedule(default)))
+    checks.append((case.write_schedule(wide), False, model.pack_schedule(default)))
+    checks.append((case.write_schedule(shifted), False, model.pack_schedule(wide)))
+    checks.append((case.write_enable(0x1E), True, 0))
+    checks.append((case.write_schedule(default), False, model.pack_schedule(shifted)))
     checks.append((case.write_enable(0x15), False, model.ALL_ENABLED))
-    spread = [0, 3, 10, 13, 20, 33]
+    spread = [0, 3, 10, 61, 20]
     checks.append((case.write_schedule(spread), False, model.pack_schedule(default)))
     checks.append((case.write_enable(model.ALL_ENABLED), True, 0))
     checks.append((case.write_enable(0x07), True, 0))
@@ -457,7 +463,7 @@ def case_config():
     checks.append((case.stream_start(), False, model.DECODERS))
     checks.append((case.control(OP_READ, ADDRESS_STATUS), False, 0x100 | model.DECODERS))
 
-    moved = [0, 3, 14, 13, 28, 33]
+    moved = [0, 3, 14, 13, 28]
     actions = {
         100: lambda: case.control(OP_READ, ADDRESS["corrected"]),
         140: lambda: checks.append((case.write_schedule(moved), False, model.pack_schedule(spread))),
@@ -469,13 +475,19 @@ def case_config():
         340: lambda: checks.append((case.control(OP_WRITE, ADDRESS_STATUS, 0x55), True, 0)),
         350: lambda: checks.append((case.control(OP_WRITE, ADDRESS["failed"], 7), True, 0)),
         360: lambda: checks.append((case.stream_start(), True, 0)),
-        370: lambda: checks.append((case.control(OP_READ, ADDRESS_STATUS), False, 0x106)),
+        370: lambda: checks.append((case.control(OP_READ, ADDRESS_STATUS), False,
+                                    0x100 | model.DECODERS)),
         400: lambda: checks.append((case.write_schedule(default), False, model.pack_schedule(moved))),
         410: lambda: checks.append((case.write_enable(model.ALL_ENABLED), False, 0x15)),
+        430: lambda: checks.append((case.write_schedule(wide), False, model.pack_schedule(default))),
         450: lambda: case.control(OP_READ_CLEAR, ADDRESS["failed"]),
         460: lambda: case.control(OP_READ, ADDRESS["stale"]),
-        500: lambda: checks.append((case.write_schedule([0, 4, 8, 12, 16, 20]), True, 0)),
-        520: lambda: checks.append((case.control(OP_READ, ADDRESS_SCHEDULE), False,
+        480: lambda: checks.append((case.write_schedule(shifted), False, model.pack_schedule(wide))),
+        500: lambda: checks.append((case.write_schedule([0, 4, 8, 12, 16]), True, 0)),
+        510: lambda: checks.append((case.write_enable(0x1E), True, 0)),
+        540: lambda: checks.append((case.write_schedule(default), False,
+                                    model.pack_schedule(shifted))),
+        560: lambda: checks.append((case.control(OP_READ, ADDRESS_SCHEDULE), False,
                                     model.pack_schedule(default))),
     }
     case.note("rows, every tenth with two errors, with control beats in between")
@@ -600,6 +612,60 @@ def s1_pairs():
 S1_PAIRS = s1_pairs()
 
 
+# The decoder takes y from a fixed linear map whose column n is the smaller root of
+# y^2 + y = alpha^n, and its second locator is S1 * y + S1. The sweep needs that choice to
+# reach every position as a second locator.
+ROOT_COLUMNS = tuple(min((y for y in range(256) if model.gf_multiply(y, y) ^ y == 1 << n),
+                         default=0) for n in range(8))
+
+
+def second_locator(first, second):
+    """The position that the decoder takes as its second locator for errors at two positions."""
+    s1 = model.EXP[first] ^ model.EXP[second]
+    s3 = model.EXP[3 * first % 255] ^ model.EXP[3 * second % 255]
+    cube = model.gf_multiply(model.gf_multiply(s1, s1), s1)
+    quotient = model.gf_divide(s3 ^ cube, cube)
+    root = 0
+    for n in range(8):
+        if quotient >> n & 1:
+            root ^= ROOT_COLUMNS[n]
+    return model.LOG[model.gf_multiply(s1, root) ^ s1]
+
+
+def real_partner(rng, position):
+    """A real bit whose error, with one at the position, makes the position the second locator."""
+    partners = [other for other in range(127)
+                if other != position and second_locator(position, other) == position]
+    return model.position_target(rng.choice(partners))[0]
+
+
+def item_with_images(rows):
+    """An item whose real errors also claim the rows that hold them as virtual bits."""
+    item = {offset: list(bits) for offset, bits in rows.items()}
+    for offset, bits in rows.items():
+        for bit in bits:
+            item.setdefault(offset + model.DELAYS[bit // model.GROUP_BITS], [])
+    return item
+
+
+def failing_rows(rng):
+    """Rows of three or five errors in as many groups that fail, every bit once in all."""
+    remaining = {group: rng.sample(range(16 * group, 16 * group + 16), 16)
+                 for group in range(model.GROUPS)}
+    while any(remaining.values()):
+        groups = sorted((group for group in remaining if remaining[group]),
+                        key=lambda group: -len(remaining[group]))[:5]
+        for _ in range(100):
+            bits = [rng.choice(remaining[group]) for group in groups]
+            if fails(bits):
+                break
+        else:
+            raise AssertionError("decoders: no errors in separate groups that fail")
+        for group, bit in zip(groups, bits):
+            remaining[group].remove(bit)
+        yield groups, bits
+
+
 def sweep_items(rng):
     """Error patterns for one decoder alone at position 0."""
     items = []
@@ -680,6 +746,25 @@ def sweep_items(rng):
                 break
         items.append({0: bits, delays[0]: [], delays[1]: [], delays[2]: [], delays[3]: []})
 
+    # Each bit of a failing row reaches a later row as its only error, so every virtual
+    # position is once a single locator.
+    for groups, bits in failing_rows(rng):
+        item = {0: bits}
+        for group in groups:
+            item[delays[group]] = []
+        items.append(item)
+
+    # Every position once as a second locator: a real one with a second real error in the row,
+    # a virtual one from a failing row, with one real error in the later row.
+    for position in range(127):
+        bit = model.position_target(position)[0]
+        items.append(item_with_images({0: [bit, real_partner(rng, position)]}))
+    for groups, bits in failing_rows(rng):
+        rows = {0: bits}
+        for group, bit in zip(groups, bits):
+            rows[delays[group]] = [real_partner(rng, model.virtual_position(bit))]
+        items.append(item_with_images(rows))
+
     items.sort(key=lambda item: -max(item))
     return items
 
@@ -703,25 +788,28 @@ def single_error_rows(case, count):
 
 # each decoder alone at position 0, so that every instance sees every kind of decode
 def case_decoders():
+    last = model.DECODERS - 1
+    reader = 1 << last
     case = Case("decoders", 1111, "each decoder alone at position 0 over a sweep of error patterns, "
-                "decoder 5 at 30 re-reading the rows")
+                f"decoder {last} at 30 re-reading the rows")
     case.reset(4)
     case.stream_start()
-    case.note("decoder 0 alone, then schedule 0, 0, 0, 0, 0, 30 with decoder 5 as the second reader")
+    case.note(f"decoder 0 alone, then schedule {', '.join(['0'] * last)}, 30 with decoder {last} as "
+              "the second reader")
     case.write_enable(0x01)
-    case.write_schedule([0, 0, 0, 0, 0, 30])
-    case.write_enable(0x21)
+    case.write_schedule([0] * last + [30])
+    case.write_enable(0x01 | reader)
     clears = []
     for decoder in range(model.DECODERS):
-        if decoder == model.DECODERS - 1:
-            case.note("decoder 4 alone, then schedule all 0, then decoder 5 alone")
-            case.write_enable(0x10)
+        if decoder == last:
+            case.note(f"decoder {last - 1} alone, then schedule all 0, then decoder {last} alone")
+            case.write_enable(1 << (last - 1))
             single_error_rows(case, 8)
             case.write_schedule([0] * model.DECODERS)
             single_error_rows(case, 8)
-            case.write_enable(0x20)
+            case.write_enable(reader)
         elif decoder:
-            case.write_enable(1 << decoder | 0x20)
+            case.write_enable(1 << decoder | reader)
         beats = [(8 * (index + 1), lambda name=name: clears.append(
             case.control(OP_READ_CLEAR, ADDRESS[name])))
             for index, name in enumerate(model.COUNTERS)]
@@ -734,18 +822,18 @@ def case_decoders():
         single_error_rows(case, 8)
     case.rows(48)
     case.note("counters of the last decoder, read and clear, then read again")
-    last = case.read_counters(op=OP_READ_CLEAR)
+    final = case.read_counters(op=OP_READ_CLEAR)
     again = case.read_counters()
     case.run()
 
-    for index in clears + list(last.values()):
+    for index in clears + list(final.values()):
         case.value(index)
     for name, index in again.items():
         case.expect(index, refused=False, data=0)
     counts = {name: [] for name in model.COUNTERS}
     per_phase = [clears[start:start + len(model.COUNTERS)]
                  for start in range(0, len(clears), len(model.COUNTERS))]
-    for phase in per_phase[1:] + [list(last.values())]:
+    for phase in per_phase[1:] + [list(final.values())]:
         for name, index in zip(model.COUNTERS, phase):
             counts[name].append(case.value(index))
     for name in ("corrected", "failed", "stale", "dropped", "rows"):
@@ -762,8 +850,9 @@ def case_decoders():
 # one payload error in row 0, the group of its two other errors, and the group of two errors in
 # row d_g or None. The other errors keep each decode failing until the one that should act.
 STALE_PLANS = (
-    ((0, 6, 12, 18, 24, 30), ((0, 0, 2, None), (6, 5, 4, 0), (12, 0, 2, 0), (18, 2, 3, 0),
-                              (24, 0, 5, 2), (30, 2, 5, 1))),
+    ((0, 6, 12, 18, 24), ((0, 0, 2, None), (6, 5, 4, 0), (12, 0, 2, 0), (18, 2, 3, 0),
+                          (24, 0, 5, 2))),
+    ((0, 6, 12, 18, 30), ((30, 2, 5, 1),)),
     ((0, 8, 14), ((8, 0, 1, None),)),
     ((0, 10, 20), ((10, 3, 2, 0),)),
     ((0, 14, 24), ((14, 3, 4, 0),)),
@@ -875,10 +964,11 @@ def case_grant():
     fold_row = emit(case, layout)[0]
     case.rows(40)
 
-    # Decoders 0 and 5 at 0 and 12 each give a virtual bit of one owner as correction 1 in one
-    # cycle. The owner's other errors hold off its own decodes, and the second row's real error
-    # r lies in a group that no other row's decode reaches first.
-    state = configure(case, [0, 30, 30, 30, 30, 12], 0x21, state)
+    # The first and the last decoder, at 0 and 12, each give a virtual bit of one owner as
+    # correction 1 in one cycle. The owner's other errors hold off its own decodes, and the
+    # second row's real error r lies in a group that no other row's decode reaches first.
+    last = model.DECODERS - 1
+    state = configure(case, [0] + [30] * (last - 1) + [12], 1 | 1 << last, state)
     while True:
         owner = (group_bits(case.random, 3, 1, payload=True)
                  + group_bits(case.random, 0, 1, payload=True) + group_bits(case.random, 7, 1))
@@ -887,7 +977,7 @@ def case_grant():
                 + group_bits(case.random, 1, 1, payload=True))
         if fails(held) and owner[1] not in held:
             break
-    case.note(f"decoders 0 and 5 at 0 and 12: owner row with bits {owner}")
+    case.note(f"decoders 0 and {last} at 0 and 12: owner row with bits {owner}")
     layout = Layout()
     other = group_bits(case.random, case.random.randrange(2, 7), 1, payload=True)
     layout.place({0: owner, 1: held, 2: [], 6: [], 13: other, 29: []})
@@ -920,8 +1010,9 @@ def case_grant():
     for event in events:
         if event[0] == "landed" and event[3] == number:
             landings.setdefault(event[1], set()).add(event[2])
-    if {0, 5} not in landings.values():
-        raise AssertionError(f"grant: decoders 0 and 5 do not append to row {number} together")
+    if {0, last} not in landings.values():
+        raise AssertionError(f"grant: decoders 0 and {last} do not append to row {number} "
+                             "together")
     case.summary.append(f"{len(victims)} stale decodes by history; stale counts "
                         f"{[case.value(index) for index in clears[2::4]]}")
     case.summary.append(f"drop reasons {dict(case.drops())}; rows left wrong "

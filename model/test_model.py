@@ -88,12 +88,17 @@ def test_position_map():
 
 
 def test_schedule_rule():
+    assert model.DEFAULT_SCHEDULE == (0, 6, 12, 18, 24)
     assert model.schedule_legal(list(model.DEFAULT_SCHEDULE), model.ALL_ENABLED)
-    assert not model.schedule_legal([0, 4, 8, 12, 16, 20], model.ALL_ENABLED)
-    assert not model.schedule_legal([3, 8, 13, 18, 23, 28], model.ALL_ENABLED)
-    assert not model.schedule_legal([0, 6, 12, 18, 24, 32], model.ALL_ENABLED)
-    assert model.schedule_legal([0, 3, 10, 13, 20, 33], 0x15)
-    assert not model.schedule_legal([0, 3, 10, 13, 20, 33], 0x07)
+    assert model.schedule_legal([0, 6, 12, 18, 30], model.ALL_ENABLED)
+    assert model.schedule_legal([0, 8, 14, 22, 28], model.ALL_ENABLED)
+    assert not model.schedule_legal([0, 4, 8, 12, 16], model.ALL_ENABLED)
+    assert not model.schedule_legal([3, 8, 13, 18, 23], model.ALL_ENABLED)
+    assert not model.schedule_legal([0, 6, 12, 18, 32], model.ALL_ENABLED)
+    assert not model.schedule_legal([2, 8, 14, 20, 26], model.ALL_ENABLED)
+    assert not model.schedule_legal([0, 12, 6, 18, 24], model.ALL_ENABLED)
+    assert model.schedule_legal([0, 3, 10, 13, 20], 0x15)
+    assert not model.schedule_legal([0, 3, 10, 13, 20], 0x07)
 
 
 def test_single_error_per_group():
