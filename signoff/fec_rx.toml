@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 

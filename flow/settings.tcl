@@ -1,0 +1,80 @@
+# fec_rx flow settings, by stage (read by the stages and by scripts/check_floorplan.tcl)
+
+# run
+set settings(threads) 8
+
+# libraries: slow corner, LVT first, SLVT allowed
+set settings(vt) {L SL}
+set settings(corner) SS
+
+# floorplan
+# The die is sized from the synthesized area (scan flops counted) until RTL freeze fixes it here as {width height}.
+set settings(die) {}
+set settings(aspect) 1.4
+set settings(utilization) 0.50
+set settings(core_margin) 1.08
+set settings(keepout_width) 0.25
+set settings(keepout_height) [expr {1.0 / 3.0}]
+
+# pins
+set settings(pin_layer) M4
+set settings(west_pins) {rx_data rx_valid rx_ctrl clk rst_n scan_en scan_in}
+set settings(east_pins) {tx_data tx_valid tx_ctrl scan_out}
+
+# macros: pin edge of the west and east bank columns and of the delay line, halo and pin channel
+set settings(bank_master) fakeregfile_32x46
+set settings(delay_master) fakeregfile_64x64
+set settings(bank_pin_sides) {east west}
+set settings(delay_pin_side) east
+set settings(macro_halo) 1.08
+set settings(macro_pin_channel) 4.32
+
+# Bit slices: register patterns, matched against instance names without escapes. A register that
+# drives a module's output port directly is named after the port in the flat netlist, hence the
+# second name (u_syndrome.row_q drives pair_row, u_egress.data_q drives tx_data).
+set settings(slice_ingress) {^u_ingress\.row_q\[(\d+)\]}
+set settings(slice_syndrome) {^u_syndrome\.(?:row_q|pair_row)\[(\d+)\]}
+set settings(slice_payload) {^u_egress\.payload_q\[(\d+)\]}
+set settings(slice_data) {^u_egress\.(?:data_q|tx_data)\[(\d+)\]}
+set settings(slice_window) {^u_window\.(?:.*\.)?syn_q\[(\d+)\]\[(\d+)\]}
+set settings(window_positions) 36
+set settings(window_centre) 0.45
+set settings(window_bit_rows) 2
+
+# routing
+set settings(signal_layers) {M1 M7}
+set settings(clock_layers) {M4 M7}
+set settings(supply_layers) {M8 M9}
+set settings(layer_adjustment) 0.25
+
+# scan
+set settings(scan_chains) 16
+
+# placement
+set settings(place_density) 0.62
+set settings(gpl_timing_driven) 1
+set settings(setup_margin) 0
+
+# ---- clock tree, routing and finishing (build/route) ----
+
+# run
+set settings(route_threads) 6
+
+# timing corners: setup at SS, hold at FF
+set settings(corners) {slow SS fast FF}
+
+# clock tree
+set settings(cts_root_buffer) BUFx12_ASAP7_75t_L
+set settings(cts_buffers) {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set settings(cts_macro_buffer) BUFx8_ASAP7_75t_L
+set settings(cts_options) {-dont_use_dummy_load}
+
+# repair after the tree and at global route (ps)
+set settings(route_setup_margin) 10
+set settings(hold_margin) 15
+
+# global route: capacity taken off each layer, from the congestion map
+set settings(groute_adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# filler, one Vt for every gap
+set settings(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
