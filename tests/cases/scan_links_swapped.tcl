@@ -3,7 +3,9 @@
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
-set stream [open build/flow/scan_chains.tsv]
+set chain_file build/flow/scan_chains.tsv
+if {[info exists ::env(SCAN_CHAINS)]} { set chain_file $::env(SCAN_CHAINS) }
+set stream [open $chain_file]
 while {[gets $stream line] >= 0} {
     lassign [split $line \t] chain position name
     if {"$chain $position" in {{3 100} {9 140}}} { lappend swapped [[$block findInst $name] findITerm SI] }

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# CI steps; each must pass, and the last line counts them
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log"
+  fi
+}
+
+# a signoff run passes only when it ends in PARTIAL with no FAIL line
+signoff_partial() {
+  local log=$1
+  shift
+  signoff run signoff/fec_rx.toml "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log" && ! grep -q '^FAIL' "$log"
+}
+
+# model and generated cases
+step model-test python3 model/test_model.py
+step cases-current bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+
+# function: lock, design, bench, coverage and mutants on the RTL
+step function signoff_partial build/ci/function.signoff --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# Flow through placement in its own build folder. Timing-driven global placement takes over ten
+# minutes at this size, so CI places without it and leaves timing to the repair at placement.
+ci_flow="FLOW_BUILD=$PWD/build/ci/flow FLOW_GPL_TIMING_DRIVEN=0"
+step place make place $ci_flow
+step early signoff_partial build/ci/early.signoff --early build/ci/flow/placed.odb --out build/signoff/early
+step floorplan make check-floorplan $ci_flow
+step floorplan-fails-on-bad-input make check-floorplan-test $ci_flow
+step cells make check-cells $ci_flow
+step cells-fail-on-bad-input make check-cells-test $ci_flow
+
+# own simulations of the synthesized and placed netlists
+step reset-sim bash scripts/reset_sim.sh build/ci/flow/synth.v
+step reset-sim-fails-on-bad-input bash -c 'bash tests/cases/reset_flop_tied_low.sh build/ci/flow/synth.v build/ci/reset_flop_tied_low.v && ! bash scripts/reset_sim.sh build/ci/reset_flop_tied_low.v'
+step scan-flush bash scripts/scan_flush.sh build/ci/flow/placed.odb build/ci/flow/scan_chains.tsv
+step scan-flush-fails-on-bad-input bash -c 'SCAN_DB=build/ci/flow/placed.odb SCAN_CHAINS=build/ci/flow/scan_chains.tsv BAD_DB=build/ci/scan_links_swapped.odb openroad -no_init -exit tests/cases/scan_links_swapped.tcl && ! bash scripts/scan_flush.sh build/ci/scan_links_swapped.odb build/ci/flow/scan_chains.tsv'
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
