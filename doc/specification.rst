@@ -271,3 +271,57 @@ instances with the test enable on ``scan_en``: one on the row advance for the ro
 window, and finer ones on the decoders and counters. Every flop becomes a scan flop after synthesis
 and is stitched by location into 16 chains from west to east. fec_rx is one flat level, so flat
 timing across a hierarchy does not apply.
+
+Floorplan
+---------
+
+Data flows from west to east, and the floorplan follows it. The outline is a rectangle about 1.4 wide
+to 1 high, sized so that the synthesized cells and the macros fill 50% of the core outside the
+keep-out. The keep-out is the north-east corner, a quarter of the width by a third of the height. It
+holds the lane's process and temperature monitor, which belongs to another owner, so it has no rows,
+no cells, no signal wires and no supply metal of this block on any layer.
+
+============================ ==============================================================
+zone                         contents
+============================ ==============================================================
+west edge                    rx pins in bit order, clk, rst_n, scan_en and scan_in; the
+                             ingress and P1 row registers in bit-slice columns lined up with
+                             the rx pins
+west third                   the eight banks in two columns of four, the west column with its
+                             pins to the east and the east column with its pins to the west,
+                             so that both face the syndrome generator between them
+centre                       the window, one column of 17 syndrome registers per position,
+                             position 0 at the west; grant, scatter and decoders around it
+east, below the keep-out     the two delay-line macros stacked, pins to the east; the egress
+                             registers in bit-slice columns lined up with the tx pins; tx pins
+                             and scan_out
+============================ ==============================================================
+
+The placement script fixes the row-pipeline registers (I, P1, L and O) and the window syndrome
+registers at computed sites, and each must stay within 1 um of its site after routing. Signals route
+on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps that join M6 to M8
+(both run east to west), and an M8 and M9 mesh that is the block's supply pin. Macro grids on M5
+join the macros' M4 supply pins. Static drop must stay within 2% per rail at SS with 1.0 mW per bank
+and 1.5 mW per delay-line macro.
+
+Sizes and margins
+-----------------
+
+At E = 5 synthesis gives 55,835 cells (48,725 without buffers). Placed, the design holds
+8,234 um2: standard cells with scan flops, taps and repair buffers, and 1,285 um2 of macros (eight
+banks of 6.08 by 16.8 um and two delay-line macros of 8.36 by 28.0 um). At 50% that needs about
+16,470 um2 of core outside the keep-out, so the core is 12/11 of that, about 17,980 um2. With the
+width 1.4 times the height and a 1.08 um margin the die comes out at 161.1 by 115.3 um (run 002).
+The plan's 150 by 107 um assumed 50,000 cells.
+
+The setup budget of one cycle is 1066.7 ps less 30 ps of uncertainty, less about 5% of each path's
+cell and wire delay for on-chip variation, which leaves about 975 ps of path delay. The loop from the
+decoder read to the landing has five such cycles, and the requirement allows six, so one hold inside
+a correction's flight is absorbed. A register-file read costs 218 ps at the typical corner, taken as
+240 ps with the 10% derate of a typical-only view, so the P2 cycle has about 700 ps for the 16-input
+XOR trees of the virtual half.
+
+Port budgets count from the mean clock arrival at the registers. An input arrives 425 ps after that
+edge and must reach the ingress register, which leaves about 540 ps. An output must leave the O
+register 530 ps before the next edge, which leaves about 440 ps. Both registers sit on the edge
+beside their pins, and the clock tree holds the port registers within 5% of the period of the mean.

@@ -74,7 +74,7 @@ set settings(route_setup_margin) 10
 set settings(hold_margin) 15
 
 # global route: capacity taken off each layer, from the congestion map
-set settings(groute_adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set settings(groute_adjustments) {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
 # filler, one Vt for every gap
 set settings(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

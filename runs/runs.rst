@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that reached a stage. Slacks are at SS with 5% OCV and 30 ps setup uncertainty,
+in ps. Hold is at FF with 8 ps uncertainty. Placement slack uses ideal clocks and estimated wires.
+
+=== ========== ========= ========== ======= ======= ======== ========= ===== ======================
+run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   area (um2)
+=== ========== ========= ========== ======= ======= ======== ========= ===== ======================
+001 5b65dc8    4/5/6     synthesis  -       -       -        -         -     6,680 / 7,580 / 8,601
+002 3e78768    5, 55,835 placement  +117.6  0       not run  0 (probe) -     18,578 die, 8,234 cells
+=== ========== ========= ========== ======= ======= ======== ========= ===== ======================
+
+Records: 001-decoder-count.rst, 002-first-placement.rst.
