@@ -44,8 +44,8 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - Grant and scatter in one cycle need about 1,130 ps at SS.
      - serious
      - A separate grant stage (L = 5) ahead of the scatter.
-     - log_full (two appends to one log in one cycle, a full log); placed timing from the grant to
-       the window registers
+     - log_full and grant (two appends to one log in one cycle, appends on consecutive edges, a full
+       log); run 002, where the grant-stage paths are the worst and keep 118 ps at SS
    * - R6
      - Schedule 0, 4, 8 ... lets decoder 1 read in decoder 0's landing cycle, and q_0 = 3 lands
        group-7 corrections at position 36.
@@ -67,7 +67,8 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - The scatter is twice its first estimate, so the centre starts near 70% density.
      - moderate
      - E is set from the first synthesis, and the window and scatter get about 60% of the width.
-     - per-module cell counts of the first synthesis; the global-placement density map
+     - runs 001 and 002 (cells per unit and per decoder count; placed at 49.9% with no
+       global-route overflow)
    * - S1
      - Only fec_rx is reset in mid-traffic while the far-end encoder runs on. The first 29 rows
        after reset decode with virtual groups forced to zero and about a quarter of them make false

@@ -68,7 +68,15 @@ proc facing {master side} {
 }
 
 proc snap_x {x} { return [expr {[[$::block getCoreArea] xMin] + int(floor(($x - [[$::block getCoreArea] xMin]) / $::site)) * $::site}] }
-proc snap_y {y} { return [expr {[[$::block getCoreArea] yMin] + int(floor(($y - [[$::block getCoreArea] yMin]) / $::row)) * $::row}] }
+# The register files' M4 pins lie every 0.096 um from 0.108 um, so their origin must be on a multiple
+# of the M4 track pitch (0.048 um from the die's origin) as well as on the row grid.
+proc snap_y {y} {
+    set core_y [[$::block getCoreArea] yMin]
+    set y [expr {$core_y + int(floor(($y - $core_y) / $::row)) * $::row}]
+    while {$y % 48} { incr y -$::row }
+    while {$y < $core_y} { incr y [expr {$::row * 8}] }
+    return $y
+}
 
 proc put_macro {inst x y side} {
     set orient [facing [$inst getMaster] $side]
@@ -107,7 +115,7 @@ set halo [micron $settings(macro_halo)]
 set top [snap_y [expr {[lindex $keepout 1] - $halo - $delay_height}]]
 if {$top - [$core yMin] < $delay_height + 2 * $halo} { fail "the delay-line macros do not fit below the keep-out" }
 set delay_x [snap_x [expr {[$core xMax] - [micron 10.8] - [$delay_master getWidth]}]]
-foreach inst $delays y [list [$core yMin] $top] {
+foreach inst $delays y [list [snap_y [$core yMin]] $top] {
     put_macro $inst $delay_x $y $settings(delay_pin_side)
 }
 
