@@ -76,5 +76,5 @@ set settings(hold_margin) 15
 # global route: capacity taken off each layer, from the congestion map
 set settings(groute_adjustments) {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
-# filler, one Vt for every gap
-set settings(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler of each Vt in use: the placer fills a gap only with cells of its neighbours' Vt (DPL-0050).
+set settings(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/route/6_final.odb"
+gds = "build/route/6_final.gds"
 
 # functional mode, scan_en held at 0
 [[mode]]
