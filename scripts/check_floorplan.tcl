@@ -124,16 +124,44 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin $wire
-        while {[$shapes next shape]} {
-            set box [odb::Rect]
-            $shape getBox $box
-            if {[overlaps $box $keepout]} { fail "keep-out: wire of [$net getName]"; incr found; break }
+}
+
+# Routed signal wires, read back from a DEF because the Tcl interface has no iterator over a
+# wire's shapes. Every point and every straight segment of a NETS path must stay out of the box.
+set routed 0
+set signal_layers {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    set def_file [file join [expr {[info exists ::env(FLOORPLAN_TMP)] ? $::env(FLOORPLAN_TMP) : "/tmp"}] check_floorplan_[pid].def]
+    write_def $def_file
+    set stream [open $def_file]
+    set in_nets 0
+    set wires_inside 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+        if {[regexp {^END NETS} $line]} { break }
+        if {!$in_nets || ![regexp {(ROUTED|NEW)\s+(\S+)} $line -> kind layer]} continue
+        dict set signal_layers $layer 1
+        set previous {}
+        foreach {all x y} [regexp -all -inline {\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)} $line] {
+            if {$x eq "*"} { set x [lindex $previous 0] }
+            if {$y eq "*"} { set y [lindex $previous 1] }
+            set point [list $x $y]
+            if {$previous eq ""} { set previous $point }
+            set segment [list [expr {min($x, [lindex $previous 0])}] [expr {min($y, [lindex $previous 1])}] \
+                              [expr {max($x, [lindex $previous 0])}] [expr {max($y, [lindex $previous 1])}]]
+            if {[lindex $segment 2] > [lindex $keepout 0] && [lindex $segment 3] > [lindex $keepout 1]} {
+                incr wires_inside
+                if {$wires_inside <= 5} { fail "keep-out: signal wire at [um $x] [um $y]: [string trim $line]" }
+            }
+            set previous $point
         }
     }
+    close $stream
+    file delete $def_file
+    incr found $wires_inside
 }
 set blocked {}
 foreach obstruction [$block getObstructions] {
@@ -303,17 +331,11 @@ if {[$block getMaxRoutingLayer] > $top} {
     fail "routing: signal layers reach [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
 }
 set high 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next shape]} {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} { incr high; break }
-    }
+foreach layer [dict keys $signal_layers] {
+    set found [$tech findLayer $layer]
+    if {$found eq "NULL" || [$found getRoutingLevel] > $top} { incr high }
 }
-if {$high} { fail "routing: $high signal nets above $target_signal_top" }
+if {$high} { fail "routing: signal wires on [dict keys $signal_layers], above $target_signal_top" }
 set supply_layers {}
 foreach net {VDD VSS} {
     set found [$block findNet $net]

@@ -14,20 +14,28 @@ keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. It is placed at full size and meets the placement targets below.
-Clock tree, routing, GDS and the whole sign-off run are the next work.
+The design is not signed off. The first whole pass reached a routed database and GDS with no
+router or DRC marker and positive slack in every mode and corner, and sign-off then failed on input
+buffers and one slew net, static drop, and the RTL comparison (run 004). These stand in
+signoff/pending with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV, 30 ps uncertainty | 937.5 MHz, WNS >= 0 | WNS +117.6 ps placed, TNS 0 | 002 |
-| placed WNS, trial netlist | no worse than -53 ps | +117.6 ps | 002 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +62.1 ps extracted; sign-off slack passes in every mode and corner | 004 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +10.0 ps extracted; sign-off passes | 004 |
+| placed WNS of the trial netlist | no worse than -53 ps | +117.6 ps | 002 |
 | starting utilization outside the keep-out | 50% | 49.9% | 002 |
-| SLVT share | at most 25% of cells | 6.0% | 002 |
+| SLVT share | at most 25% of cells | 5.6% of 56,810 cells | 004 |
+| static IR drop per rail | at most 2% | 3.53% VDD, 3.69% VSS (open) | 004 |
+| slew, capacitance, fanout | Liberty limits | 24 pins over 0.32 ns on one net; three unbuffered inputs (open) | 004 |
+| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | 004 |
+| keep-out | no cells, wires or supply metal | empty, all layers obstructed | 004 |
+| DRC and LVS | kit deck clean | pass | 004 |
 | throughput | one row per cycle | 1.0 rows per cycle | bench workload |
 | row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | bench workload, holds |
 | correction landing | within 6 cycles of the read | 5 row cycles, at most 6 clocks | model, holds |
-| cells | about 50,000 | 55,835 synthesized, 48,725 without buffers at E = 5 | 001, 002 |
-| hold at FF, IR drop, DRC, LVS | sign-off | not run yet | |
+| cells | about 50,000 | 55,835 synthesized, 48,725 without buffers, at E = 5 | 001, 002 |
+| power, func workload at SS | (not a target) | 73.9 mW | 004 |
 
 ## Layout of the repository
 
@@ -45,6 +53,13 @@ Clock tree, routing, GDS and the whole sign-off run are the next work.
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | the run table and the records of runs that decided something |
 
+## Make targets
+
+`make place` runs synthesis and our placement stages, `make final gds` the clock tree, routing and
+finishing, `make views` the hand-off views and `make signoff` everything from a clean checkout with
+the sign-off command and our own checks (slice sites, floorplan and keep-out, SLVT share, four-state
+reset simulation, scan flush through all 16 chains).
+
 ## Tools
 
 The machine's ASAP7 kit and OpenROAD-flow-scripts, Yosys with read_slang, OpenROAD, Verilator,
@@ -61,4 +76,4 @@ It runs the model self-test, checks that the committed cases match their generat
 `signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants`, takes the flow through
 placement (global placement without timing drive, to keep CI short), runs `signoff run --early` on the
 placed database, and runs our own floorplan, cell, reset and scan checks, each also on a bad input
-that must fail. Other targets: `make cases`, `make bench`, `make synth`, `make place`, `make picture`.
+that must fail. Other targets: `make cases`, `make bench`, `make synth`, `make picture`.
