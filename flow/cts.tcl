@@ -11,6 +11,10 @@ check_constraints
 
 set block [ord::get_db_block]
 
+# Every port that switches needs a buffer of its own: rst_n, rx_valid and rx_ctrl met logic
+# directly. The buffers are legalized with the tree.
+buffer_ports -inputs -outputs -buffer_cell $settings(port_buffer)
+
 # The tree builder would put the register files on a macro tree of their own, clocked well apart
 # from their registers. Their clock pins are taken off before the tree and hung on the register
 # tree of their own gate after it.
@@ -130,7 +134,8 @@ puts "mean clock arrival: [format %.1f [mean_clock_arrival clk slow]] ps slow, [
 report_corners tree
 
 # repair at both corners: setup at SS, hold at FF with margin
-repair_design
+set_max_fanout $settings(max_fanout) [current_design]
+repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
 repair_timing -setup -setup_margin $settings(route_setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $settings(hold_margin)
 detailed_placement

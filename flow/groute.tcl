@@ -18,7 +18,8 @@ estimate_parasitics -global_routing
 report_corners "global route, before repair"
 
 # repair on global-route parasitics; moved cells are routed again incrementally
-repair_design
+set_max_fanout $settings(max_fanout) [current_design]
+repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/log/groute_congestion_design.rpt

@@ -73,6 +73,15 @@ set settings(cts_options) {-dont_use_dummy_load}
 set settings(route_setup_margin) 10
 set settings(hold_margin) 15
 
+# Slew and capacitance are repaired to 80% of their limits, and no net drives more than 64 loads:
+# a 95-load net that met the slew limit on estimated parasitics reached 351 ps of 320 once extracted.
+set settings(slew_margin) 20
+set settings(cap_margin) 20
+set settings(max_fanout) 64
+
+# port buffers
+set settings(port_buffer) BUFx2_ASAP7_75t_L
+
 # global route: capacity taken off each layer, from the congestion map
 set settings(groute_adjustments) {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
