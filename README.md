@@ -58,7 +58,8 @@ signoff/pending with their figures.
 `make place` runs synthesis and our placement stages, `make final gds` the clock tree, routing and
 finishing, `make views` the hand-off views and `make signoff` everything from a clean checkout with
 the sign-off command and our own checks (slice sites, floorplan and keep-out, SLVT share, four-state
-reset simulation, scan flush through all 16 chains).
+reset simulation, scan flush through all 16 chains). Run 004 was made stage by stage and judged group by group;
+`make views` and `make signoff` have not yet been run end to end.
 
 ## Tools
 
