@@ -15,19 +15,21 @@ keep-out in the north-east corner.
 ## Status
 
 The design is not signed off. The first whole pass reached a routed database and GDS with no
-router or DRC marker and positive slack in every mode and corner, and sign-off then failed on input
-buffers and one slew net, static drop, and the RTL comparison (run 004). These stand in
+router or DRC marker and positive slack in every mode and corner, and sign-off failed on input
+buffers and one slew net, static drop, and the RTL comparison (run 004). Run 005 buffered the ports
+and repaired slew with margin, after which electrical passes. Static drop, the RTL comparison and
+the run record stay open. These stand in
 signoff/pending with their figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +62.1 ps extracted; sign-off slack passes in every mode and corner | 004 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +10.0 ps extracted; sign-off passes | 004 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +49.7 ps at sign-off, every mode and corner | 005 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +10.9 ps at sign-off | 005 |
 | placed WNS of the trial netlist | no worse than -53 ps | +117.6 ps | 002 |
 | starting utilization outside the keep-out | 50% | 49.9% | 002 |
 | SLVT share | at most 25% of cells | 5.6% of 56,810 cells | 004 |
 | static IR drop per rail | at most 2% | 3.53% VDD, 3.69% VSS (open) | 004 |
-| slew, capacitance, fanout | Liberty limits | 24 pins over 0.32 ns on one net; three unbuffered inputs (open) | 004 |
+| slew, capacitance, fanout | Liberty limits | pass: worst slew 0.285 ns at SS | 005 |
 | slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | 004 |
 | keep-out | no cells, wires or supply metal | empty, all layers obstructed | 004 |
 | DRC and LVS | kit deck clean | pass | 004 |
