@@ -101,3 +101,17 @@ check-slices-test: $(ROUTE_BUILD)/6_final.odb
 	    $(OPENROAD) -no_init -exit scripts/check_slices.tcl
 	cd $(FLOW_ROOT) && ! SLICES_DB=$< SLICES_SITES=$(ROUTE_BUILD)/missing_sites.tsv \
 	    $(OPENROAD) -no_init -exit scripts/check_slices.tcl
+
+# floorplan and keep-out targets on the routed database, and the check seen failing on a wire
+# drawn into the keep-out
+.PHONY: check-floorplan-routed check-floorplan-routed-test
+check-floorplan-routed: $(ROUTE_BUILD)/6_final.odb
+	cd $(FLOW_ROOT) && FLOORPLAN_DB=$< FLOORPLAN_STITCHED=1 FLOORPLAN_TMP=$(ROUTE_BUILD) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-routed-test: $(ROUTE_BUILD)/6_final.odb
+	cd $(FLOW_ROOT) && FLOORPLAN_DB=$< BAD_DB=$(ROUTE_BUILD)/bad_wire.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/floorplan_wire_in_keepout.tcl
+	cd $(FLOW_ROOT) && ! FLOORPLAN_DB=$(ROUTE_BUILD)/bad_wire.odb FLOORPLAN_TMP=$(ROUTE_BUILD) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(ROUTE_BUILD)/log/check_floorplan_wire.log 2>&1
+	grep 'keep-out: signal wire at' $(ROUTE_BUILD)/log/check_floorplan_wire.log

@@ -36,7 +36,11 @@ set settings(slice_ingress) {^u_ingress\.row_q\[(\d+)\]}
 set settings(slice_syndrome) {^u_syndrome\.(?:row_q|pair_row)\[(\d+)\]}
 set settings(slice_payload) {^u_egress\.payload_q\[(\d+)\]}
 set settings(slice_data) {^u_egress\.(?:data_q|tx_data)\[(\d+)\]}
-set settings(slice_window) {^u_window\.(?:.*\.)?syn_q\[(\d+)\]\[(\d+)\]}
+# The window's syndromes are one packed array, syn_q[position * 17 + bit]. Synthesis names a
+# register after the entry that reads it where there is one: g_entry[p].shifted_syndrome is
+# syn_q[p - 1].
+set settings(slice_window) {^u_window\.syn_q\[(\d+)\]\$}
+set settings(slice_window_next) {^u_window\.g_entry\[(\d+)\]\.shifted_syndrome\[(\d+)\]\$}
 set settings(window_positions) 36
 set settings(window_centre) 0.45
 set settings(window_bit_rows) 2

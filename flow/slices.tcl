@@ -20,7 +20,11 @@ foreach inst [$block getInsts] {
     foreach group {ingress syndrome payload data} {
         if {[regexp $settings(slice_$group) $name -> bit]} { lappend found($group) [list $bit $inst] }
     }
-    if {[regexp $settings(slice_window) $name -> word bit]} { lappend found(window) [list $word $bit $inst] }
+    if {[regexp $settings(slice_window) $name -> flat]} {
+        lappend found(window) [list [expr {$flat / 17}] [expr {$flat % 17}] $inst]
+    } elseif {[regexp $settings(slice_window_next) $name -> entry bit]} {
+        lappend found(window) [list [expr {$entry - 1}] $bit $inst]
+    }
 }
 foreach {group count} {ingress 128 syndrome 128 payload 111 data 111} {
     if {[llength $found($group)] != $count} {
@@ -28,17 +32,8 @@ foreach {group count} {ingress 128 syndrome 128 payload 111 data 111} {
     }
 }
 
-# Yosys infers the window's syndromes as a memory and may map several entries into one word, so
-# syn_q[word][bit] holds position word * entries + bit / 17. Entries that nothing reads are gone.
-set widest 0
-foreach triple $found(window) { set widest [expr {max($widest, [lindex $triple 1] + 1)}] }
-if {$widest % 17} { fail "window slice: words of $widest bits are no whole number of syndromes" }
-set entries [expr {$widest / 17}]
-set window {}
-foreach triple $found(window) {
-    lassign $triple word bit inst
-    lappend window [list [expr {$word * $entries + $bit / 17}] [expr {$bit % 17}] $inst]
-}
+# Entries that nothing reads are gone; the rest must be whole syndromes from position 0 on.
+set window $found(window)
 set positions [lsort -integer -unique [lmap triple $window {lindex $triple 0}]]
 if {[llength $window] != 17 * [llength $positions] || [lindex $positions 0] != 0 ||
     [lindex $positions end] != [llength $positions] - 1 || [llength $positions] > $settings(window_positions)} {

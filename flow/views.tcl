@@ -34,11 +34,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/fec_rx_$corner.spef
 
-# Timing model from the functional constraints with the tree built. The driving cell is taken off
-# again, since write_timing_model would count it into every arc.
+# Timing model from the functional constraints with the tree built. Every driving cell is taken
+# off again, the clock port's too, since write_timing_model counts it into every arc.
 set ::clock_tree_built 1
 read_constraints $flow_root/constraints/fec_rx_func.sdc
-set_drive 0 [delete_from_list [all_inputs] [get_ports clk]]
+set_drive 0 [all_inputs]
 set_propagated_clock [all_clocks]
 write_timing_model -library_name fec_rx_$corner $views/fec_rx_$corner.lib
 puts "views for $corner in $views"

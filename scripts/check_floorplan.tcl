@@ -3,7 +3,9 @@
 #   FLOORPLAN_SETTINGS  the flow settings (default flow/settings.tcl)
 #   FLOORPLAN_STITCHED  1 where the stage claims its scan chains are stitched
 # Tests (each must fail): a settings file with a wrong utilization and signal layers up to M8, and a
-# database with a cell moved into the keep-out by tests/cases/floorplan_cell_in_keepout.tcl (make check-floorplan-test).
+# database with a cell moved into the keep-out by tests/cases/floorplan_cell_in_keepout.tcl (make check-floorplan-test),
+# and a routed database with a wire drawn into it by tests/cases/floorplan_wire_in_keepout.tcl
+# (make check-floorplan-routed-test).
 #   FLOORPLAN_DB=build/flow/placed.odb FLOORPLAN_SETTINGS=tests/cases/floorplan_wrong_settings.tcl \
 #     openroad -no_init -exit scripts/check_floorplan.tcl
 

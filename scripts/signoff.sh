@@ -35,7 +35,8 @@ step command bash -c 'signoff run signoff/fec_rx.toml -j 8 | tee build/signoff_r
 # our own checks on the final database and netlists
 step slices make check-slices
 step slices-fail-on-bad-input make check-slices-test
-step floorplan bash -c 'FLOORPLAN_DB=build/route/6_final.odb FLOORPLAN_STITCHED=1 openroad -no_init -exit scripts/check_floorplan.tcl'
+step floorplan make check-floorplan-routed
+step floorplan-fails-on-bad-input make check-floorplan-routed-test
 step cells bash -c 'CELLS_INPUT=build/route/6_final.odb openroad -no_init -exit scripts/check_cells.tcl'
 step reset-sim bash scripts/reset_sim.sh build/flow/synth.v
 step reset-sim-final bash scripts/reset_sim.sh build/route/6_final.v
