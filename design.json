@@ -24,7 +24,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 10,
-    "plusargs": ["+test=workload", "+test=single_errors", "+test=random_ber", "+test=restart", "+test=reset_mid", "+test=holds", "+test=log_full", "+test=config", "+test=failures", "+test=decoders", "+test=grant"]
+    "plusargs": ["+test=workload", "+test=single_errors", "+test=random_ber", "+test=restart", "+test=reset_mid", "+test=holds", "+test=log_full", "+test=config", "+test=failures", "+test=decoders", "+test=grant", "+test=long_run"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fec_model.py",

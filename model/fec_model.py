@@ -726,10 +726,18 @@ def simulate(lines, check_duplicates=False, latency_limit=None, landing_limit=No
 
 
 # case files
-def format_line(kind, value):
+# A row line may end in a count, for that many equal rows on consecutive clocks, and a payload
+# line likewise for equal payloads.
+def format_line(kind, value, count=1):
     if kind in ("R", "C"):
-        return f"{kind} {value:032x}"
-    return kind
+        text = f"{kind} {value:032x}"
+    else:
+        text = kind
+    if count > 1:
+        if kind != "R":
+            raise ModelError(f"a count on a {kind} line")
+        text += f" {count}"
+    return text
 
 
 def parse_lines(text):
@@ -739,12 +747,18 @@ def parse_lines(text):
         if not line or line.startswith("#"):
             continue
         fields = line.split()
+        count = int(fields[2]) if fields[0] == "R" and len(fields) > 2 else 1
         if fields[0] in ("R", "C"):
-            lines.append((fields[0], int(fields[1], 16)))
+            lines.extend([(fields[0], int(fields[1], 16))] * count)
         else:
             lines.append((fields[0], None))
     return lines
 
 
-def format_output(kind, value, clock):
-    return f"{kind} {value:028x} {clock}"
+def format_output(kind, value, clock, count=1):
+    text = f"{kind} {value:028x} {clock}"
+    if count > 1:
+        if kind != "P":
+            raise ModelError(f"a count on a {kind} beat")
+        text += f" {count}"
+    return text

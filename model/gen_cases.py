@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the fec_rx test cases into tests/cases/ from fixed seeds."""
 
+import itertools
 import pathlib
 import random
 import sys
@@ -49,8 +50,10 @@ class Case:
                 self.transmitter.encode(self.random.getrandbits(model.PAYLOAD_BITS))
             self.lines.append(("X", None))
 
-    def row(self, errors=(), mask=0):
-        row = self.transmitter.encode(self.random.getrandbits(model.PAYLOAD_BITS))
+    def row(self, errors=(), mask=0, payload=None):
+        if payload is None:
+            payload = self.random.getrandbits(model.PAYLOAD_BITS)
+        row = self.transmitter.encode(payload)
         for bit in errors:
             mask ^= 1 << bit
         index = len(self.lines)
@@ -67,6 +70,13 @@ class Case:
 
     def rows(self, count, rate=0.0):
         return [self.row(mask=self.random_errors(rate) if rate else 0) for _ in range(count)]
+
+    def command_row(self, op, address, data=0):
+        """A row whose payload holds a control command in the fields a control beat would use."""
+        payload = self.random.getrandbits(model.PAYLOAD_BITS)
+        payload &= ~(0xF | 0xF << 8 | model.DATA_MASK << 64)
+        payload |= op | address << 8 | (data & model.DATA_MASK) << 64
+        return self.row(payload=payload & model.PAYLOAD_MASK)
 
     def control(self, op, address=0, data=0, width=None):
         self.sequence += 1
@@ -151,17 +161,34 @@ class Case:
     def drops(self):
         return Counter(event[5] for event in self.result.receiver.events if event[0] == "dropped")
 
+    # Runs of equal rows, and of equal payloads on consecutive clocks, are written once with a count.
     def write(self):
         CASE_DIR.mkdir(parents=True, exist_ok=True)
         text = [HEADER, f"# {self.title}"]
-        for index, (kind, value) in enumerate(self.lines):
+        index = 0
+        while index < len(self.lines):
             for note in self.notes.get(index, []):
                 text.append(f"# {note}")
-            text.append(model.format_line(kind, value))
+            kind, value = self.lines[index]
+            count = 1
+            while (kind == "R" and index + count < len(self.lines)
+                   and self.lines[index + count] == (kind, value)
+                   and index + count not in self.notes):
+                count += 1
+            text.append(model.format_line(kind, value, count))
+            index += count
         (CASE_DIR / f"{self.name}.in").write_text("\n".join(text) + "\n")
         text = [HEADER, f"# expected tx beats of {self.name}.in: kind, tx_data, clock"]
-        for kind, value, clock in self.result.outputs:
-            text.append(model.format_output(kind, value, clock))
+        outputs = self.result.outputs
+        index = 0
+        while index < len(outputs):
+            kind, value, clock = outputs[index]
+            count = 1
+            while (kind == "P" and index + count < len(outputs)
+                   and outputs[index + count] == (kind, value, clock + count)):
+                count += 1
+            text.append(model.format_output(kind, value, clock, count))
+            index += count
         (CASE_DIR / f"{self.name}.out").write_text("\n".join(text) + "\n")
 
 
@@ -278,9 +305,11 @@ def case_restart():
     case.reset(6)
     case.transmitter.restart()
     status = case.control(OP_READ, ADDRESS_STATUS)
-    third = case.rows(240)
+    case.note("first row with the fields of a stream start; a row is never a command")
+    third = [case.command_row(OP_STREAM_START, ADDRESS_STATUS)] + case.rows(239)
     tag_third = case.control(OP_READ, ADDRESS["tag"])
     rows_third = case.control(OP_READ, ADDRESS["rows"])
+    status_third = case.control(OP_READ, ADDRESS_STATUS)
     case.run()
     for index in second + third:
         row = case.departed(index)
@@ -292,12 +321,18 @@ def case_restart():
     case.expect(tag_third, refused=False, data=0)
     case.expect(status, refused=False, data=model.DECODERS)
     case.expect(rows_third, refused=False, data=240)
+    case.expect(status_third, refused=False, data=model.DECODERS)
     case.summary.append("tag=0 after both restarts; " + " ".join(
         f"{name}={value}" for name, value in case.result.receiver.counters.items()))
     return case
 
 
-# R2: reset in mid-traffic, transmitter running on
+# R2: reset in mid-traffic, transmitter running on. Errors in group 7 of the last rows before
+# the one-clock reset reach no other row's component before the reset, so every decode of them
+# fails, and the reset must clear those decodes before the failed counter sees them.
+IN_FLIGHT_ROWS = 29
+
+
 def case_reset_mid():
     case = Case("reset_mid", 505, "receiver-only resets in mid-traffic")
     case.reset(4)
@@ -310,7 +345,10 @@ def case_reset_mid():
     case.reset(8, transmitter_runs=True)
     case.note("read in the first clock after the reset")
     enable_read = case.control(OP_READ, ADDRESS_ENABLE)
-    second = case.rows(150)
+    second = case.rows(150 - IN_FLIGHT_ROWS)
+    case.note(f"{IN_FLIGHT_ROWS} rows with three errors in group 7, so that every decoder has "
+              "a failing decode in flight at the reset")
+    failing = [case.row(errors=group_bits(case.random, 7, 3)) for _ in range(IN_FLIGHT_ROWS)]
     case.note("reset for one clock in mid-traffic")
     case.reset(1, transmitter_runs=True)
     case.note("read in the first clock after the reset")
@@ -327,6 +365,10 @@ def case_reset_mid():
         raise AssertionError("reset_mid: beat before the reset got a reply")
     case.expect(enable_read, refused=False, data=model.ALL_ENABLED)
     case.expect(rows_read, refused=False, data=0)
+    if any(case.departed(index) for index in failing):
+        raise AssertionError("reset_mid: a row with errors in group 7 left before the reset")
+    if case.value(reads["failed"]) != 0:
+        raise AssertionError("reset_mid: a failure before the reset was counted after it")
     for index in second:
         row = case.departed(index)
         if row is not None and (row.log or row.payload != case.sent[index][0] & model.PAYLOAD_MASK):
@@ -490,18 +532,30 @@ def case_config():
         560: lambda: checks.append((case.control(OP_READ, ADDRESS_SCHEDULE), False,
                                     model.pack_schedule(default))),
     }
+
+    # Rows whose payload holds a command that a control beat would have had accepted
+    lookalikes = {
+        600: (OP_WRITE, ADDRESS_SCHEDULE, model.pack_schedule(wide)),
+        620: (OP_WRITE, ADDRESS_ENABLE, 0x0F),
+        640: (OP_READ_CLEAR, ADDRESS["rows"], 0),
+        660: (OP_READ_CLEAR, ADDRESS["corrected"], 0),
+    }
     case.note("rows, every tenth with two errors, with control beats in between")
     for offset in range(700):
         if offset in actions:
             actions[offset]()
-        if offset % 10 == 5:
+        if offset in lookalikes:
+            case.note("row with the fields of a command that would be accepted")
+            case.command_row(*lookalikes[offset])
+        elif offset % 10 == 5:
             case.row(errors=case.random.sample(range(model.ROW_BITS), 2))
         else:
             case.row()
     case.note("counters and configuration after the rows")
     reads = case.read_counters()
-    case.control(OP_READ, ADDRESS_SCHEDULE)
-    case.control(OP_READ, ADDRESS_ENABLE)
+    checks.append((case.control(OP_READ, ADDRESS_SCHEDULE), False, model.pack_schedule(default)))
+    checks.append((case.control(OP_READ, ADDRESS_ENABLE), False, model.ALL_ENABLED))
+    checks.append((reads["rows"], False, 700))
     case.run()
     for index, refused, data in checks:
         case.expect(index, refused=refused, data=data)
@@ -1021,9 +1075,53 @@ def case_grant():
     return case
 
 
+# Counters past bit 15: three lane bits stuck at one under all-zero rows. Every row is then the
+# same, so the case file holds a few lines with counts. The stuck bits are parity bits in group 7,
+# chosen so that every component fails both alone (rows 0 to 28) and with the same three bits
+# as virtual bits of the row 29 earlier, and no decode ever corrects.
+LONG_ROWS = 65600
+
+
+def stuck_bits():
+    for bits in itertools.combinations(range(112, model.ROW_BITS), 3):
+        mask = sum(1 << bit for bit in bits)
+        alone = model.real_syndrome(mask)
+        both = alone ^ model.virtual_syndrome(mask)
+        if model.decode(alone) is None and model.decode(both) is None:
+            return list(bits)
+    raise AssertionError("long_run: no three bits of group 7 that always fail")
+
+
+def case_long_run():
+    case = Case("long_run", 1313, f"{LONG_ROWS} zero rows with three lane bits stuck at one, "
+                "so that the rows and failed counters pass 65,536")
+    bits = stuck_bits()
+    case.reset(4)
+    case.stream_start()
+    case.note(f"bits {bits} stuck at one: every decode fails and nothing is corrected")
+    for _ in range(LONG_ROWS):
+        case.row(errors=bits, payload=0)
+    case.note("counters after the rows, read and cleared, then read again")
+    reads = case.read_counters(op=OP_READ_CLEAR)
+    again = case.read_counters()
+    case.run()
+    for name, index in reads.items():
+        value = case.value(index)
+        if (name == "rows" and value != LONG_ROWS) or (name == "failed" and value <= 1 << 16) \
+                or (name not in ("rows", "failed") and value):
+            raise AssertionError(f"long_run: counter {name} reads {value}")
+    for name, index in again.items():
+        case.expect(index, refused=False, data=0)
+    if case.clean(case.sent) or any(row.log for row in case.result.rows):
+        raise AssertionError("long_run: a row was corrected")
+    case.summary.append(f"stuck bits {bits}; " + " ".join(
+        f"{name}={case.value(index)}" for name, index in reads.items()))
+    return case
+
+
 BUILDERS = (case_workload, case_single_errors, case_random_ber, case_restart, case_reset_mid,
             case_holds, case_log_full, case_config, case_failures, case_decoders,
-            case_grant)
+            case_grant, case_long_run)
 
 
 def main():

@@ -1,0 +1,146 @@
+fec_rx verification
+===================
+
+fec_rx is verified at its ports. A Python reference model of the specification predicts every tx
+beat of a case clock by clock, and the testbench drives the same case into the RTL and compares every
+beat. The sign-off command then measures how much of the RTL the cases reach (coverage) and whether
+they notice small changes to it (mutants).
+
+Reference model
+---------------
+
+The model (model/fec_model.py) steps the receiver one row advance at a time: the syndrome stages and
+the banks, the window with its logs and histories, the three decoder stages of every decoder, the
+grant rules, the delay line, the counters and the control registers. It carries its own transmitter,
+which encodes random payloads into zipper codewords. After every advance it recomputes the syndrome
+of each window entry from the corrected rows and stops on a mismatch, so a case cannot be generated
+from a model that has lost track of the code. Its self-test is model/test_model.py (``make
+model-test``).
+
+Cases
+-----
+
+The generator (model/gen_cases.py) builds every case from a fixed seed and writes two files into
+tests/cases. NAME.in has one line per clock: ``R`` with a row, ``C`` with a control beat, ``I`` for an
+idle clock and ``X`` for a clock with ``rst_n`` low. NAME.out lists the expected tx beats, ``P`` for a
+payload and ``Y`` for a reply, each with its clock. A row line may end in a count of equal rows, and
+a payload line in a count of equal payloads on consecutive clocks, which keeps long_run to a few
+lines. The generator also asserts what each case is meant to show, for example a stale decode at
+every decoder position in grant, and stops when a seed no longer gives it.
+
+The committed cases must equal the generator's output, so ``python3 model/gen_cases.py && git diff
+--stat tests/cases`` must show nothing. CI runs this step.
+
+============== ======= ===================================================================
+case           clocks  what it exercises
+============== ======= ===================================================================
+workload        2,713  rows at a bit error rate of 1e-3, one per clock, throughput figure
+single_errors     411  one error in each of the eight groups
+random_ber      2,015  bit error rate of 2e-3, with the model's duplicate-log check
+restart         1,515  restart after reset with and without a stream start, and a first
+                       row that carries the fields of a stream start
+reset_mid         528  resets in mid-traffic with the transmitter running on, and failing
+                       decodes of every decoder in flight at a one-clock reset
+holds             735  one non-row beat in every eight, worst latency of 48 clocks
+log_full          228  a full log, two appends to one owner in one cycle
+config            756  schedule and enable writes, refusals, counters in mid-traffic, and
+                       rows that carry the fields of accepted commands
+failures          390  uncorrectable rows, with idle beats mixed in
+decoders        6,836  each decoder alone at position 0 over a sweep of error patterns
+grant           1,405  stale decodes by history at every decoder position, appends on
+                       consecutive edges to one log
+long_run       65,621  65,600 zero rows with three parity bits stuck at one, so that every
+                       decode fails and the rows and failed counters pass 65,536
+============== ======= ===================================================================
+
+Testbench
+---------
+
+The testbench (tb/fec_rx_tb.sv) runs the case named by ``+test``, and design.json lists one run per
+case. In every clock it drives the line of the case and checks tx at the falling edge. Each beat
+must be the expected one at its clock, and no beat may appear that is not expected. On top of the
+model it checks the port rules on its own: ``tx_valid`` and ``tx_ctrl`` never high together,
+``tx_data`` zero without a beat, nothing within three clocks of a reset clock, a reply exactly three
+clocks after its control beat with its echo and zero reserved bits, and payload n three clocks after
+row n + 39 of the same reset. It measures each row's latency and fails on more than 48 clocks where
+the traffic rule holds. ``scan_en`` is held at 0, and the inputs of idle and reset clocks are
+random.
+
+Results
+-------
+
+The figures below come from::
+
+    signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mutants_tb
+
+run from the repository root on the RTL of commit 37aca50.
+
+==================== ====================================================================
+check                result
+==================== ====================================================================
+bench                12 of 12 runs pass, 3.4 s of RTL simulation in all
+coverage, lines      100 % (357 of 357)
+coverage, branches   100 % (100 of 100)
+mutants, all         28 of 30 caught (93.3 %, at least 85 % required), 4 others proved
+                     equivalent
+mutants, control     19 of 20 caught (95 %, at least 70 % required), 1 other proved
+                     equivalent
+==================== ====================================================================
+
+The largest row latency is 42 clocks with a row in every clock and 48 clocks in holds. long_run
+takes 2.7 s of the 3.4 s. It has not yet been run on the netlists.
+
+Three mutants of this draw survived an earlier run and are now caught by extended cases.
+
+====== ================================================================= ==========================
+mutant change                                                            caught by
+====== ================================================================= ==========================
+104    the clock gate of decoder 1 loses its reset term, so a decode in  reset_mid: the failed
+       flight survives a reset                                           counter after the reset
+105    a schedule write is taken without a control beat, so a row that   config: the schedule
+       looks like one rewrites the schedule                              read at the end
+108    bit 16 of the rows counter stuck at 0                             long_run: the rows
+                                                                         counter after 65,600 rows
+====== ================================================================= ==========================
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three mutants survive. No stimulus at the ports can make their outputs differ from the RTL's, for
+the reasons below. Every argument assumes functional operation with ``scan_en`` at 0. With
+``scan_en`` at 1 every clock gate is open, but the flops are then shifted as scan chains, which the
+RTL does not model.
+
+**Survivor 10, the read enable of the upper delay-line macro stuck at 1.** The delay line runs on
+the row clock, which has an edge only at a row advance or while the internal reset is high. At a row
+advance the read enable is high in the RTL too, so the mutant adds reads only at reset edges. Such a
+read changes the upper half of ``raw_row``, which only L takes. The next edge of the row clock is
+either another reset edge, where L's valid bit loads 0 because of the reset, or the first row
+advance after the reset, where the window is empty and L's valid bit loads 0 as well. At that
+advance both designs read the same address of the same memory, since the writes are unchanged, so
+from then on they agree. The egress masks L while its valid bit is 0, so ``tx_data`` never shows
+the extra read.
+
+**Survivor 11, the write enable of bank 0 stuck at 1.** Bank 0 is then written at every edge of the
+row clock, not only when an odd row leaves I. When an even row 2j leaves I, word j gets row 2j in its
+odd half and row 2j - 1 in its even half. At the next row advance, row 2j + 1 leaves I and the RTL's
+own write replaces the whole word, since the write mask is all ones. The first read of word j comes
+one advance later still, for row 2j + 1, because bank 0 serves d = 1 and the read for row i is made
+as row i leaves P1. Holds give the row clock no edge. A reset in between restarts the row numbers,
+and after a reset every word is written again before it is read, because row i reads row i - 1 of
+the same reset and row 0 drops its bank data unchecked. The writes at reset edges fall under the same
+rule. No read ever returns an extra write, so the syndromes, the tag counter and the outputs are
+unchanged.
+
+**Survivor 109, the clock gate of decoder 1 open at every row advance.** In the RTL the gate closes
+only after three row advances without a read by decoder 1, and by then ``stage1_valid``,
+``stage2_valid``, ``result_valid``, ``result_failed`` and ``result_correction`` are all 0, because
+each was loaded from a zero read or a zero stage valid while the gate was still open. The mutant
+clocks the decoder at the further advances too. The valid and result bits load 0 again, which is
+what the RTL holds, and only the data registers behind them (stage syndromes, locators,
+``result_position``, ``result_bit``, ``result_virtual``) take other values. Nothing reads those
+while their valid bit is 0. The window counts a correction only with ``result_valid`` and its
+``result_correction`` bit, and a stale decode only with ``result_valid``, and the failed counter
+adds ``result_failed``, which the decoder already qualifies with ``stage2_valid``. When decoder 1
+reads again, the stale data move on behind zero valid bits and are overwritten. The extra edges cost
+power only.
