@@ -8,8 +8,9 @@ set settings(vt) {L SL}
 set settings(corner) SS
 
 # floorplan
-# The die is sized from the synthesized area (scan flops counted) until RTL freeze fixes it here as {width height}.
-set settings(die) {}
+# Outline fixed at RTL freeze: the die that 50% starting utilization gives for the frozen RTL (run 006).
+# With the setting empty, the floorplan stage sizes the die from the synthesized area again.
+set settings(die) {160.758 115.020}
 set settings(aspect) 1.4
 set settings(utilization) 0.50
 set settings(core_margin) 1.08

@@ -29,8 +29,9 @@ step place make place
 step final make final gds views
 
 # the sign-off command; OPEN (every miss listed in signoff/pending) is accepted here, and the
-# README says the design is not signed off until it reads PASS
-step command bash -c 'signoff run signoff/fec_rx.toml -j 8 | tee build/signoff_run/command.out; grep -Eq "^SIGNOFF (PASS|OPEN)" build/signoff_run/command.out'
+# README says the design is not signed off until it reads PASS. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+step command bash -c 'signoff run signoff/fec_rx.toml -j 8 ${SIGNOFF_ARGS:-} | tee build/signoff_run/command.out; grep -Eq "^SIGNOFF (PASS|OPEN)" build/signoff_run/command.out'
 
 # our own checks on the final database and netlists
 step slices make check-slices
