@@ -2,7 +2,7 @@
 # parasitics at both corners
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-load_stage_corners route
+load_stage_corners eco
 
 # Filler only: decap cells placed after routing can break spacing to the wires.
 filler_placement $settings(fill_cells)

@@ -25,17 +25,20 @@ $(ROUTE_STAMPS)/settings/%: flow-force
 	@rm -f $@.new
 
 # stages: script, input database, output database and any other file read
-ROUTE_STAGES := cts groute route finish
+ROUTE_STAGES := cts groute route eco finish
 route_input_cts    := $(PLACED_DB)
 route_input_groute := $(ROUTE_BUILD)/cts.odb
 route_input_route  := $(ROUTE_BUILD)/groute.odb
-route_input_finish := $(ROUTE_BUILD)/route.odb
+route_input_eco    := $(ROUTE_BUILD)/route.odb
+route_input_finish := $(ROUTE_BUILD)/eco.odb
 route_output_cts    := cts.odb
 route_output_groute := groute.odb
 route_output_route  := route.odb
+route_output_eco    := eco.odb
 route_output_finish := 6_final.odb
 route_files_cts    := constraints/fec_rx_func.sdc
 route_files_groute := constraints/fec_rx_func.sdc
+route_files_eco    := constraints/fec_rx_func.sdc
 route_files_finish := constraints/fec_rx_func.sdc
 
 define route_stage
@@ -57,10 +60,11 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(stage))))
 # DEF and netlist come with the final database
 $(ROUTE_BUILD)/6_final.def $(ROUTE_BUILD)/6_final.v: $(ROUTE_BUILD)/6_final.odb
 
-.PHONY: cts groute route final gds
+.PHONY: cts groute route eco final gds
 cts: $(ROUTE_BUILD)/cts.odb
 groute: $(ROUTE_BUILD)/groute.odb
 route: $(ROUTE_BUILD)/route.odb
+eco: $(ROUTE_BUILD)/eco.odb
 final: $(ROUTE_BUILD)/6_final.odb
 gds: $(ROUTE_BUILD)/6_final.gds
 

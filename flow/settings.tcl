@@ -90,5 +90,11 @@ set settings(port_buffer) BUFx2_ASAP7_75t_L
 # global route: capacity taken off each layer, from the congestion map
 set settings(groute_adjustments) {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
+# ECO on the routed database: clock pins are held to this slew at TT (ps; sign-off allows 60), and
+# a slow leaf net's sinks within the radius (um) of its worst one get a buffer of their own.
+set settings(eco_clock_slew) 50
+set settings(eco_group_radius) 15
+set settings(eco_clock_buffer) BUFx12_ASAP7_75t_L
+
 # Filler of each Vt in use: the placer fills a gap only with cells of its neighbours' Vt (DPL-0050).
 set settings(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

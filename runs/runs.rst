@@ -12,8 +12,18 @@ run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   are
 003 a9bdcb4    5, 55,835 route      +42.5   0       +14.9    0         0     18,578 die, 8,557 cells
 004 4bf6937    5, 55,835 sign-off   +62.1   0       +10.0    0         0     18,578 die, 8,460 cells
 005 d8fda5b    5, 55,835 sign-off   +49.7   0       +10.9    0         0     18,578 die
+006 see below  5, 55,412 sign-off   +29.0   0       +5.0     0         0     18,490 die, 7,162 cells
 === ========== ========= ========== ======= ======= ======== ========= ===== ======================
 
 Run 003's slack is at global route, run 004's on extracted parasitics; its DRC count is the
-sign-off deck's. Records: 001-decoder-count.rst, 002-first-placement.rst, 003-first-route.rst,
-004-first-signoff.rst, 005-port-buffers.rst.
+sign-off deck's. Run 006 is the RTL of commit 37aca50 (the RTL freeze) and the flow of the commit
+that adds runs/signoff.csv; its figures are those of the recorded sign-off run. Records:
+001-decoder-count.rst, 002-first-placement.rst, 003-first-route.rst, 004-first-signoff.rst,
+005-port-buffers.rst, 006-registers-and-supply.rst.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 37aca50, after run 006 showed that the RTL comparison and the bench
+pass on it. Any later change to rtl/ needs a reason from a report, a review or a failing test, and
+a row here.

@@ -26,12 +26,18 @@ mkdir -p $build
 rm -f $build/netlist.v $build/chains.vh
 start=$SECONDS
 
-# Netlist without taps, and for each chain its length from the chain file and its inversions: one
+# Netlist without taps and fillers, and for each chain its length from the chain file and its inversions: one
 # for every flop (SI to QN) and one for every inverter found back from each SI pin and scan_out.
 cat > $build/netlist.tcl << 'EOF'
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $::env(SCAN_NETLIST)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
 
 proc inverters_before {net} {
     set count 0

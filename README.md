@@ -6,38 +6,43 @@ sliding window of 36 rows with five syndrome decoders, and sends 111 corrected p
 row to the host-side RS encoder. It runs on one 937.5 MHz clock on ASAP7 and is hardened as one
 flat block of about 55,000 cells and ten fakeregfile macros.
 
-![fec_rx placed](doc/layout.png)
+![fec_rx routed](doc/layout.png)
 
-The picture is the placed database (run 002): eight virtual-buffer banks in two columns on the
+The picture is the routed database of run 006: eight virtual-buffer banks in two columns on the
 west, the window and decoders in the centre, the two delay-line macros on the east below the
 keep-out in the north-east corner.
 
 ## Status
 
-The design is not signed off. The first whole pass reached a routed database and GDS with no
-router or DRC marker and positive slack in every mode and corner, and sign-off failed on input
-buffers and one slew net, static drop, and the RTL comparison (run 004). Run 005 buffered the ports
-and repaired slew with margin, after which electrical passes. Static drop, the RTL comparison and
-the run record stay open. These stand in
-signoff/pending with their figures.
+RTL is frozen at commit 37aca50 (rtl/ unchanged since). From here on an RTL change needs a reason
+from a report, a review or a failing test, and is recorded in runs/. The outline is fixed at
+160.758 x 115.020 um, the die that 50% starting utilization gives for the frozen RTL.
+
+Run 006 rebuilt the block from committed files alone, from synthesis to GDS, and finished with one
+ECO stage on the routed database. Its whole sign-off run, `SIGNOFF_ARGS=--record make signoff`,
+read `SIGNOFF PASS fec_rx: 28 passed` (frozen, antenna, rebuilt, levels and faults had nothing to
+judge, and record was being written), and our own checks passed, 11 of 11. signoff/pending is
+empty. The figures below are that run's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +49.7 ps at sign-off, every mode and corner | 005 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +10.9 ps at sign-off | 005 |
-| placed WNS of the trial netlist | no worse than -53 ps | +117.6 ps | 002 |
-| starting utilization outside the keep-out | 50% | 49.9% | 002 |
-| SLVT share | at most 25% of cells | 5.6% of 56,810 cells | 004 |
-| static IR drop per rail | at most 2% | 3.53% VDD, 3.69% VSS (open) | 004 |
-| slew, capacitance, fanout | Liberty limits | pass: worst slew 0.285 ns at SS | 005 |
-| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | 004 |
-| keep-out | no cells, wires or supply metal | empty, all layers obstructed | 004 |
-| DRC and LVS | kit deck clean | pass | 004 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +29.0 ps, every mode and corner | 006 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (+27.4 at SS) | 006 |
+| clock pin slew at TT | at most 60 ps | 48.1 ps | 006 |
+| starting utilization outside the keep-out | 50% | 49.9% | 006 |
+| SLVT share | at most 25% of cells | 4.4% of 56,619 cells | 006 |
+| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 006 |
+| slew, capacitance, fanout | Liberty limits | pass | 006 |
+| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | 006 |
+| keep-out | no cells, wires or supply metal | empty, all layers obstructed | 006 |
+| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | 006 |
 | throughput | one row per cycle | 1.0 rows per cycle | bench workload |
 | row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | bench workload, holds |
 | correction landing | within 6 cycles of the read | 5 row cycles, at most 6 clocks | model, holds |
-| cells | about 50,000 | 55,835 synthesized, 48,725 without buffers, at E = 5 | 001, 002 |
-| power, func workload at SS | (not a target) | 73.9 mW | 004 |
+| cells | about 50,000 | 55,412 synthesized, 49,643 without buffers | 006 |
+| power, func workload at SS | (not a target) | 73.9 mW | 006 |
+
+Verification (model, cases, bench, coverage and mutants) is described in doc/verification.rst.
 
 ## Layout of the repository
 
@@ -57,11 +62,15 @@ signoff/pending with their figures.
 
 ## Make targets
 
-`make place` runs synthesis and our placement stages, `make final gds` the clock tree, routing and
-finishing, `make views` the hand-off views and `make signoff` everything from a clean checkout with
-the sign-off command and our own checks (slice sites, floorplan and keep-out, SLVT share, four-state
-reset simulation, scan flush through all 16 chains). Run 004 was made stage by stage and judged group by group;
-`make views` and `make signoff` have not yet been run end to end.
+`make place` runs synthesis and our placement stages, `make final gds` the clock tree, routing, the
+ECO stage and finishing, `make views` the hand-off views (one OpenROAD session per corner) and `make
+signoff` everything from a clean checkout with the sign-off command and our own checks (slice sites,
+floorplan and keep-out, SLVT share, four-state reset simulation on both netlists, scan flush through
+all 16 chains on the final database), each check also on a bad input where it has one.
+`SIGNOFF_ARGS=--record make signoff` renews runs/signoff.csv. A stage reruns only when the content of
+one of its inputs changed. Run 006 ran `make signoff` on a build that was up to date, so its flow
+steps only confirmed the stamps; the full rebuild from a clean build folder took 90 minutes at 8
+threads for placement and 6 for routing, plus 31 minutes for the ECO stage.
 
 ## Tools
 
