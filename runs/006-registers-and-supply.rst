@@ -36,8 +36,11 @@ node. A file's current left its M5 macro straps on three M6 straps, ran along M6
 to 21.6 um away, and reached M9 through one M8 strap (banks 1 and 5) or two (banks 3 and 7); the
 standard cells around the east bank column sat at 1.7% already.
 
-The grid was replaced on copies of run 005's routed database, and the drop measured with OpenROAD's
-analyze_power_grid, run 005's instance powers and its M9 feed points. VDD unless marked:
+The grid was replaced on copies of run 005's routed database, and the drop measured by rerunning
+by hand the IR script that run 005's sign-off had written (OpenROAD's analyze_power_grid with that
+run's instance powers and M9 feed points), with only the database changed. These are trial figures,
+not a check; the chosen grid's figures further down are the sign-off command's own. VDD unless
+marked:
 
 ========================================================================== ======== ========
 grid                                                                       VDD      VSS
