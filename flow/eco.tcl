@@ -1,4 +1,5 @@
-# ECO on the routed database: clock pins whose slew at TT passes the clock slew target
+# ECO on the routed database: clock pins whose slew at TT passes the clock slew target, and hold at
+# FF on extracted parasitics
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -25,9 +26,16 @@ proc typical_slews {database name} {
 
 set target $settings(eco_clock_slew)
 set slews [typical_slews $flow_build/route.odb eco_slews_before]
-load_stage route
+load_stage_corners route
+foreach corner [dict keys $settings(corners)] {
+    read_spef -corner $corner $flow_build/eco_slews_before.tsv.spef
+}
 read_tree_constraints
+report_corners "extracted, before the ECO"
+report_checks -path_delay min -scenes fast -format end -group_path_count 10
 set block [ord::get_db_block]
+set old_insts [dict create]
+foreach inst [$block getInsts] { dict set old_insts [$inst getName] 1 }
 set dbu [$block getDbUnitsPerMicron]
 
 # slow clock nets and their far sink groups
@@ -56,35 +64,62 @@ foreach line $slews {
         [$net getITermCount] {*}$location]
 }
 
-# the edits, with every other cell held in place while the new ones are legalized
-if {[llength $groups]} {
-    global_route -start_incremental
+# clock edits
+global_route -start_incremental
+set count 0
+foreach group $groups {
+    lassign $group net loads location
+    incr count
+    insert_buffer -buffer_cell $settings(eco_clock_buffer) -load_pins $loads -location $location \
+        -buffer_name eco_clock_$count -net_name eco_clock_net_$count
+}
+
+# Hold at FF on the routed wires. Repair before routing holds it to settings(hold_margin) on
+# global-route parasitics, and run 006 still lost 10 ps of it once extracted: the free-running
+# registers' clock came 8 ps earlier and the register files' write data 5 ps faster.
+set_max_fanout $settings(max_fanout) [current_design]
+repair_timing -hold -hold_margin $settings(eco_hold_margin)
+report_corners "extracted, after hold repair (new nets without wires)"
+
+# new cells legalized, every other cell held in place
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $old_insts [$inst getName]]} { lappend added $inst }
+}
+foreach inst $added {
+    if {[regexp {^hold\d+$} [$inst getName]]} { $inst rename eco_[$inst getName] }
+}
+puts "ECO cells added: [llength $added] ($count clock buffers)"
+if {[llength $added]} {
     set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
-    }
-    set count 0
-    foreach group $groups {
-        lassign $group net loads location
-        incr count
-        insert_buffer -buffer_cell $settings(eco_clock_buffer) -load_pins $loads -location $location \
-            -buffer_name eco_clock_$count -net_name eco_clock_net_$count
     }
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
-    # The old net lost its far loads, so its wires go too.
-    foreach group $groups {
-        set net [lindex $group 0]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    # Every net on a new cell lost or gained loads, so its old wires go.
+    set rerouted 0
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
     }
+    puts "ECO nets whose wires were removed: $rerouted"
     global_route -end_incremental
     detailed_route -output_drc $flow_build/log/eco_drc.rpt -verbose 1
     if {![design_is_routed -verbose]} { fail "some nets are not routed after the ECO" }
+} else {
+    global_route -end_incremental
 }
 save_stage eco
 

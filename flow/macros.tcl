@@ -134,6 +134,12 @@ foreach inst [concat $banks $delays] {
     $blockage setSoft
 }
 
+# The strip between the core's west edge and the west bank column is for the ingress slices. Left
+# open, global placement filled it with decoder 0's stage-1 and stage-2 logic, 50 um from its clock
+# gate and its window reads (run 006), so it gets a soft blockage too.
+set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] $west_column [$core yMax]]
+$blockage setSoft
+
 # legality: inside the core, on the site grid, clear of the keep-out and of each other with halos
 set macros [concat $banks $delays]
 foreach inst $macros {

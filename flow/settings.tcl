@@ -71,7 +71,8 @@ set settings(corners) {slow SS fast FF}
 # clock tree
 set settings(cts_root_buffer) BUFx12_ASAP7_75t_L
 set settings(cts_buffers) {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set settings(cts_macro_buffer) BUFx8_ASAP7_75t_L
+set settings(cts_macro_buffer) BUFx12_ASAP7_75t_L
+set settings(cts_macro_feed_levels) 3
 set settings(cts_options) {-dont_use_dummy_load}
 
 # repair after the tree and at global route (ps)
@@ -95,6 +96,9 @@ set settings(groute_adjustments) {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 set settings(eco_clock_slew) 50
 set settings(eco_group_radius) 15
 set settings(eco_clock_buffer) BUFx12_ASAP7_75t_L
+
+# Hold at FF is repaired again on the routed database with extracted parasitics, to this margin (ps).
+set settings(eco_hold_margin) 15
 
 # Filler of each Vt in use: the placer fills a gap only with cells of its neighbours' Vt (DPL-0050).
 set settings(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
