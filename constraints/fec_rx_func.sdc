@@ -28,7 +28,7 @@ set_load 5 [all_outputs]
 
 # DSP alongside on the west: rx_*, rst_n, scan_en, scan_in
 set outside [at_mean_arrival clk]
-set inputs [delete_from_list [all_inputs] [get_ports clk]]
+set inputs [get_ports {rx_* rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 425 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 

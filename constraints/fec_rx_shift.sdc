@@ -28,7 +28,7 @@ set_load 5 [all_outputs]
 
 # tester on the west: scan_in, scan_en, rst_n, rx_*
 set outside [at_mean_arrival clk]
-set inputs [delete_from_list [all_inputs] [get_ports clk]]
+set inputs [get_ports {rx_* rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
