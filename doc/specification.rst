@@ -269,8 +269,9 @@ There is one clock, ``clk``, and no asynchronous input. The two signed-off modes
 (937.5 MHz, ``scan_en`` = 0) and shift (100 MHz, ``scan_en`` = 1). Clock gates are fec_clock_gate
 instances with the test enable on ``scan_en``: one on the row advance for the row pipeline and the
 window, and finer ones on the decoders and counters. Every flop becomes a scan flop after synthesis
-and is stitched by location into 16 chains from west to east. fec_rx is one flat level, so flat
-timing across a hierarchy does not apply.
+and is stitched by location into 16 chains from west to east. Once the clock tree is built, each
+chain is stitched again in leaf order, so that neighbours in a chain share a leaf buffer. fec_rx is
+one flat level, so flat timing across a hierarchy does not apply.
 
 Floorplan
 ---------
@@ -307,12 +308,12 @@ and 1.5 mW per delay-line macro.
 Sizes and margins
 -----------------
 
-At E = 5 synthesis gives 55,835 cells (48,725 without buffers). Placed, the design holds
-8,234 um2: standard cells with scan flops, taps and repair buffers, and 1,285 um2 of macros (eight
-banks of 6.08 by 16.8 um and two delay-line macros of 8.36 by 28.0 um). At 50% that needs about
-16,470 um2 of core outside the keep-out, so the core is 12/11 of that, about 17,980 um2. With the
-width 1.4 times the height and a 1.08 um margin the die comes out at 161.1 by 115.3 um (run 002).
-The plan's 150 by 107 um assumed 50,000 cells.
+At E = 5 the frozen RTL synthesizes to 55,412 cells (49,643 without buffers). Placed, the design
+holds about 8,200 um2: standard cells with scan flops, taps and repair buffers, and 1,285 um2 of
+macros (eight banks of 6.08 by 16.8 um and two delay-line macros of 8.36 by 28.0 um). At 50% that
+needs about 16,400 um2 of core outside the keep-out, so the core is 12/11 of that, about 17,900 um2.
+With the width 1.4 times the height and a 1.08 um margin the die comes out at 160.758 by 115.020 um
+(run 006), and this outline was fixed at RTL freeze. The plan's 150 by 107 um assumed 50,000 cells.
 
 The setup budget of one cycle is 1066.7 ps less 30 ps of uncertainty, less about 5% of each path's
 cell and wire delay for on-chip variation, which leaves about 975 ps of path delay. The loop from the

@@ -7,10 +7,11 @@ source [file join [file dirname [info script]] corners.tcl]
 # sinks on a slow leaf net gets a buffer of its own next to it (run 006: one decoder leaf net drove
 # seven flops 55 um away). The slews come from a session of their own, because extraction drops
 # the router's patches and the router then finds broken nets.
-proc typical_slews {database name} {
+proc typical_slews {database name {limit ""}} {
     global flow_root flow_build
     set ::env(ECO_DB) $database
     set ::env(ECO_OUT) $flow_build/$name.tsv
+    set ::env(ECO_LIMIT) $limit
     if {[catch {exec openroad -no_init -exit $flow_root/flow/eco_slews.tcl > $flow_build/log/$name.log 2>@1}]} {
         fail "clock slews at TT: see $flow_build/log/$name.log"
     }
@@ -24,7 +25,7 @@ proc typical_slews {database name} {
     return $slews
 }
 
-set target $settings(eco_clock_slew)
+set slew_target $settings(eco_clock_slew)
 set slews [typical_slews $flow_build/route.odb eco_slews_before]
 load_stage_corners route
 foreach corner [dict keys $settings(corners)] {
@@ -43,7 +44,7 @@ set done {}
 set groups {}
 foreach line $slews {
     lassign $line slew net_name inst_name pin_name x y
-    if {$slew <= $target} break
+    if {$slew <= $slew_target} break
     if {$net_name in $done} continue
     lappend done $net_name
     set net [$block findNet $net_name]
@@ -123,8 +124,6 @@ if {[llength $added]} {
 }
 save_stage eco
 
-set slews [typical_slews $flow_build/eco.odb eco_slews_after]
-if {[lindex $slews 0 0] > $target} {
-    file delete $flow_build/eco.odb
-    fail "clock pin slew at TT still over $target ps after the ECO"
-}
+# The target is checked in the slew session itself, and a miss fails this stage (make then removes
+# eco.odb). In a trial, this session had judged 48.1 ps to be over 50 ps, and the cause was not found.
+typical_slews $flow_build/eco.odb eco_slews_after $slew_target

@@ -21,3 +21,9 @@ foreach pin [all_registers -clock_pins] {
 set stream [open $::env(ECO_OUT) w]
 foreach line [lsort -real -decreasing -index 0 $slews] { puts $stream [join $line \t] }
 close $stream
+
+if {[info exists ::env(ECO_LIMIT)] && $::env(ECO_LIMIT) ne ""} {
+    set worst [lindex [lsort -real -decreasing -index 0 $slews] 0 0]
+    puts [format "worst clock pin slew at TT: %.1f ps, target %s ps" $worst $::env(ECO_LIMIT)]
+    if {$worst > $::env(ECO_LIMIT)} { fail "clock pin slew at TT over $::env(ECO_LIMIT) ps: $worst ps" }
+}

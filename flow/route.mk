@@ -1,7 +1,7 @@
 # fec_rx back end: clock tree, routing, finishing and GDS after placement (included after flow.mk)
 
 ROUTE_BUILD  ?= $(FLOW_ROOT)/build/route
-ROUTE_CORES  ?= 6
+ROUTE_CORES  ?= 12
 ROUTE_STAMPS  = $(ROUTE_BUILD)/stamp
 PLACED_DB    ?= $(FLOW_BUILD)/placed.odb
 SLICE_SITES  ?= $(FLOW_BUILD)/slice_sites.tsv

@@ -63,7 +63,7 @@ set settings(setup_margin) 0
 # ---- clock tree, routing and finishing (build/route) ----
 
 # run
-set settings(route_threads) 6
+set settings(route_threads) 12
 
 # timing corners: setup at SS, hold at FF
 set settings(corners) {slow SS fast FF}
