@@ -26,7 +26,7 @@ early: $(FLOW_BUILD)/placed.odb
 ci:
 	bash scripts/ci.sh
 
-# layout picture for the README, from the newest database given
+# layout picture for the README (placed database unless PICTURE_DB)
 PICTURE_DB ?= $(FLOW_BUILD)/placed.odb
 PICTURE_BUILD ?= build/picture
 PICTURE_PNG ?= doc/layout.png
@@ -39,10 +39,9 @@ picture:
 
 include flow/route.mk
 
-# Hand-off views from the final database into one folder: GDS, LEF, netlist and slice sites, and
-# by corner SPEF, Liberty and the SDC of each mode, each checked, with port figures and a manifest.
-# The three corner sessions run side by side on one thread each, and a session that stops short of
-# its last line fails the target.
+# hand-off views, each checked
+# The three corner sessions run side by side on one thread each. A session that stops short of its
+# last line fails the target.
 VIEWS_DIR ?= $(ROUTE_BUILD)/views
 VIEWS_LOG ?= $(ROUTE_BUILD)/log
 .PHONY: views check-views-test
@@ -94,13 +93,13 @@ check-views-test: $(ROUTE_BUILD)/6_final.odb
 	grep 'port delays missing' $(VIEWS_LOG)/views_check_sdc_delays_missing.log
 
 # Every level from a clean checkout to GDS and views, the sign-off command, and our own checks.
-# A failing check does not stop the others; the last line counts them.
+# A failing check does not stop the others, and the last line counts them.
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
 
-# Hold buffers by class of path and clock latency by sink group, read from the final database.
-# They need no rebuild, so the database is no prerequisite; a missing one stops the script.
+# reports on the final database
+# The database is no prerequisite, to avoid a rebuild. A missing one fails the script.
 .PHONY: report-hold-buffers report-clock-groups
 report-hold-buffers:
 	@mkdir -p $(ROUTE_BUILD)/log

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan.
-A second review of the plan and the requirements added the cases S1 to S3. Each row gives the failing
+The plan's review findings R1 to R9 were given with the plan, before design work, and a second set
+of findings on the plan and the requirements added the cases S1 to S3. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``+test`` case in tests/cases, and placement runs by their record in runs/.
 
@@ -28,13 +28,13 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
        decoder flops are never reset, and old rows still leave after a reset.
      - serious
      - Every clock-gate enable includes the internal reset.
-     - reset_mid; four-state reset simulation of the synthesized netlist
+     - reset_mid; four-state reset simulation of the synthesized and final netlists
    * - R3
      - After rows 0 to 999 and a reset, row 0 reads old row 995 from bank 7 with a matching tag.
      - serious
      - A rows-since-reset count forces virtual group g to zero, skips its fold-in and its tag check
        while fewer than d_g rows have arrived.
-     - restart (tag counter 0); gate-level runs from all ones
+     - restart (tag counter 0); no gate-level run from all ones was made
    * - R4
      - A 7-beat control burst makes a row leave at 49 clocks; holds stretch the correction loop.
      - serious
@@ -91,4 +91,4 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - serious
      - The rows and the supply grid end at the keep-out boundary, and the floorplan check looks for
        supply metal there too.
-     - floorplan check on the placed database
+     - floorplan check on the placed database (CI) and on the routed database (make signoff)

@@ -1,5 +1,4 @@
-# Clock tree: one tree from clk through the clock gates, register files hung on its leaves, then
-# two-corner repair against the port budgets of the built tree
+# Clock tree, scan chains in leaf order, register-file clocks, repair at both corners
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -89,10 +88,9 @@ proc leaf_buffers {gate} {
     return $leaves
 }
 
-# Scan chains in leaf order. Stitched by location before the tree, 1,007 of the 1,016 hops that
-# needed hold buffers in run 006 joined flops on different leaf buffers, and only 9 of 2,069 hops
-# within a leaf did. Each chain keeps its flops, its scan_in and its scan_out, and is stitched
-# again leaf by leaf, the leaves west to east by the mean x of their flops in the chain.
+# Scan chains in leaf order. A hop between flops on different leaf buffers often needs hold
+# buffers and a hop within a leaf almost never does, so each chain keeps its flops and its ports
+# and is stitched again leaf by leaf, the leaves west to east by the mean x of their flops.
 set chain_order {}
 set stream [open [file join [file dirname $placed_db] scan_chains.tsv]]
 while {[gets $stream line] >= 0} {
@@ -161,12 +159,9 @@ close $chain_file
 puts "scan hops between leaf buffers: $leaf_hops_before stitched by location, $leaf_hops_after in leaf order"
 
 # Each register file gets a buffer of its own near the nearest leaf buffer of its gate's subtree.
-# Its two clock pins (50 fF together) would slow a leaf that they joined directly, and a buffer
-# fed from the leaf's own input still clocked it 37 ps after its registers. The buffer is fed
-# settings(cts_macro_feed_levels) levels above the leaf, so that the file is clocked closer to the
-# registers that write it. Its 50 ps hold time took 547 hold buffers in run 006, fed two levels up
-# by a BUFx8; three levels up by a BUFx12 took 280 fewer hold buffers at the tree stage, and four
-# levels loaded the gate's root net enough to delay its whole subtree by 25 ps.
+# Its two clock pins (50 fF together) would slow a leaf that they joined directly. The buffer is fed
+# settings(cts_macro_feed_levels) levels above the leaf, so that the file is clocked no later than
+# the registers that write it, since its 50 ps hold time costs hold buffers on every input.
 set dbu [$block getDbUnitsPerMicron]
 foreach triple $macro_clocks {
     lassign $triple inst pins gate

@@ -1,5 +1,4 @@
-# ECO on the routed database: clock pins whose slew at TT passes the clock slew target, and hold at
-# FF on extracted parasitics
+# ECO on the routed database
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
@@ -76,8 +75,7 @@ foreach group $groups {
 }
 
 # Hold at FF on the routed wires. Repair before routing holds it to settings(hold_margin) on
-# global-route parasitics, and run 006 still lost 10 ps of it once extracted: the free-running
-# registers' clock came 8 ps earlier and the register files' write data 5 ps faster.
+# global-route parasitics, and run 006 still went from 15.0 to 3.8 ps once extracted.
 set_max_fanout $settings(max_fanout) [current_design]
 repair_timing -hold -hold_margin $settings(eco_hold_margin)
 report_corners "extracted, after hold repair (new nets without wires)"
@@ -124,6 +122,6 @@ if {[llength $added]} {
 }
 save_stage eco
 
-# The target is checked in the slew session itself, and a miss fails this stage (make then removes
-# eco.odb). In a trial, this session had judged 48.1 ps to be over 50 ps, and the cause was not found.
+# The slew session checks the target itself, and a miss fails this stage. In a trial on run 006's
+# routed database, a comparison made here failed 48.1 ps against 50 ps, and the cause was not found.
 typical_slews $flow_build/eco.odb eco_slews_after $slew_target

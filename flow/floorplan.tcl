@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, rows, tracks and the north-east keep-out
+# Floorplan: outline (fixed, or from the synthesized area), rows, tracks and the north-east keep-out
 source [file join [file dirname [info script]] setup.tcl]
 
 read_lef $tech_lef

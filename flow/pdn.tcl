@@ -4,7 +4,7 @@
 #
 # Runs 004 and 005 dropped 3.5% (VDD) and 3.7% (VSS) at the register files: a file's current left
 # its M5 straps on three M6 straps, ran along M6 to an M7 strap up to 21.6 um away, and reached M9
-# through one or two M8 straps. Trials on run 005's routed database with the grid replaced (runs/006)
+# through one or two M8 straps. Trials on run 005's routed database with the grid replaced (run 006)
 # put the drop at 0.86% with M7 every 10.8 um, M8 every 5.4 um, and M5, M6 and M7 straps of the
 # register files' own grid over each file.
 source [file join [file dirname [info script]] setup.tcl]

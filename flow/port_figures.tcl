@@ -1,4 +1,4 @@
-# Port figures of the Liberty views for the integration notes, into port_figures.txt beside them
+# Port figures of the Liberty views, into port_figures.txt beside them
 #   tclsh flow/port_figures.tcl VIEWS_FOLDER
 
 set views [lindex $argv 0]

@@ -6,7 +6,7 @@ ROUTE_STAMPS  = $(ROUTE_BUILD)/stamp
 PLACED_DB    ?= $(FLOW_BUILD)/placed.odb
 SLICE_SITES  ?= $(FLOW_BUILD)/slice_sites.tsv
 
-# Content stamps as in flow.mk, kept in our own build folder: a stage re-runs only when the md5 of
+# Content stamps as in flow.mk, kept in our own build folder. A stage re-runs only when the md5 of
 # one of its inputs changed.
 route_stamp = $(patsubst $(FLOW_ROOT)/%,$(ROUTE_STAMPS)/%.md5,$(abspath $(1)))
 

@@ -97,7 +97,7 @@ set settings(eco_clock_slew) 50
 set settings(eco_group_radius) 15
 set settings(eco_clock_buffer) BUFx12_ASAP7_75t_L
 
-# Hold at FF is repaired again on the routed database with extracted parasitics, to this margin (ps).
+# ECO hold margin at FF on extracted parasitics (ps)
 set settings(eco_hold_margin) 15
 
 # Filler of each Vt in use: the placer fills a gap only with cells of its neighbours' Vt (DPL-0050).

@@ -86,8 +86,8 @@ write_spef $views/fec_rx_$corner.spef
 read_spef $views/fec_rx_$corner.spef
 
 # Timing model from the functional constraints with the tree built. The SDC's driving cells are
-# held back while it is read: set_drive 0 does not remove a driving cell, and write_timing_model
-# would count the clock port's one into every arc.
+# held back while it is read, because write_timing_model would count the clock port's one into
+# every arc and set_drive 0 does not remove it.
 set ::clock_tree_built 1
 set driving_cells {}
 rename ::set_driving_cell ::views_set_driving_cell
@@ -115,9 +115,9 @@ foreach mode {func shift} {
     puts "mean clock arrival, $mode at $corner: $arrival($mode) ps"
 }
 
-# Standalone SDC of each mode for this corner: the committed SDC with the sign-off helper and the
-# SIGNOFF_MODE branch taken out, the clock propagated as the helper does once the tree is built, and
-# the port delays counted from the arrival as a number.
+# Standalone SDC per mode. The sign-off helper and the SIGNOFF_MODE branch are taken out, the clock
+# is propagated as the helper does once the tree is built, and the port delays count from the
+# arrival as a number.
 foreach mode {func shift} {
     set source $flow_root/constraints/fec_rx_$mode.sdc
     set stream [open $source]

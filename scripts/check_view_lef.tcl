@@ -1,8 +1,4 @@
-# Holds the LEF abstract of the views to the floorplan: every port a pin, signal pins on M4 at their
-# edge in bit order, VDD and VSS on M9 only, and obstructions over the keep-out on every routing layer.
-#   VIEW_LEF  the abstract
-#   VIEW_DB   the database it was written from, for the outline, ports and keep-out
-# Test (must fail, on a keep-out left open): make check-views-test
+# LEF abstract of the views against the floorplan (VIEW_LEF, and VIEW_DB for outline and keep-out)
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set_thread_count 1

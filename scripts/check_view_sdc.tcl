@@ -1,9 +1,4 @@
-# Reads one SDC of the hand-off views into a fresh session with the views' netlist and one corner's
-# Liberty, and fails unless it stands alone and constrains every port.
-#   VIEW_SDC      the SDC (views/fec_rx_MODE_CORNER.sdc)
-#   VIEW_NETLIST  the netlist of the views
-#   VIEW_CORNER   slow, typical or fast
-#   VIEW_MODE     func (scan_en held at 0) or shift (held at 1)
+# One SDC of the views read alone (VIEW_SDC, VIEW_NETLIST, VIEW_CORNER, VIEW_MODE)
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 proc fail {message} {

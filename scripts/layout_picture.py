@@ -64,7 +64,7 @@ with open(def_path) as def_file:
                 name = fields[1].replace("\\", "")
                 components[name] = (fields[2], int(fields[at + 2]), int(fields[at + 3]), fields[at + 5])
         elif section == "BLOCKAGES":
-            # the hard placement blockage is the keep-out, the soft ones are macro pin channels
+            # the hard placement blockage is the keep-out, and soft ones are skipped
             if words[:3] == ["-", "PLACEMENT", "RECT"]:
                 keepout.append(db.Box(int(words[4]), int(words[5]), int(words[8]), int(words[9])))
         elif section == "NETS":

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build and sign-off: flow to GDS and views, signoff run, and our own checks
+# make signoff
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_run
@@ -28,9 +28,8 @@ step() {
 step place make place
 step final make final gds views
 
-# the sign-off command; OPEN (every miss listed in signoff/pending) is accepted here, and the
-# README says the design is not signed off until it reads PASS. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Sign-off command. OPEN, with every miss listed in signoff/pending, passes this step, and only
+# PASS signs off. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 step command bash -c 'signoff run signoff/fec_rx.toml -j 8 ${SIGNOFF_ARGS:-} | tee build/signoff_run/command.out; grep -Eq "^SIGNOFF (PASS|OPEN)" build/signoff_run/command.out'
 
 # our own checks on the final database and netlists
