@@ -57,6 +57,7 @@ views: $(ROUTE_BUILD)/6_final.gds
 	    grep '^mean clock arrival' $(VIEWS_LOG)/views_$$corner.log; \
 	done
 	cp $< $(VIEWS_DIR)/fec_rx.gds
+	cp $(ROUTE_BUILD)/scan_chains.tsv $(VIEWS_DIR)/fec_rx_scan_chains.tsv
 	for sdc in $(VIEWS_DIR)/fec_rx_*_*.sdc; do \
 	    name=$$(basename $$sdc .sdc); mode=$$(echo $$name | cut -d_ -f3); corner=$$(echo $$name | cut -d_ -f4); \
 	    env -u SIGNOFF_MODE VIEW_SDC=$$sdc VIEW_NETLIST=$(VIEWS_DIR)/fec_rx.v VIEW_CORNER=$$corner VIEW_MODE=$$mode \
