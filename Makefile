@@ -113,7 +113,7 @@ report-hold-buffers:
 
 report-clock-groups:
 	@mkdir -p $(ROUTE_BUILD)/log
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	    cd $(FLOW_ROOT) && CORNER=$$corner CLOCK_DB=$(ROUTE_BUILD)/6_final.odb CLOCK_SPEF=$(ROUTE_BUILD)/6_final.spef \
 	        /usr/bin/time -f "report-clock-groups $$corner: %e s, %M kB" -o $(ROUTE_BUILD)/log/report_clock_groups_$$corner.time \
 	        $(OPENROAD) -no_init -exit -threads 4 scripts/report_clock_groups.tcl > $(ROUTE_BUILD)/log/report_clock_groups_$$corner.log 2>&1 || \

@@ -13,20 +13,21 @@ if {[info exists ::env(CLOCK_SPEF)]} { set spef $::env(CLOCK_SPEF) }
 foreach file [list $database $spef] {
     if {![file readable $file]} { fail "$file is missing" }
 }
-if {![info exists ::env(CORNER)] || ![dict exists $settings(corners) $::env(CORNER)]} {
-    fail "set CORNER to one of [dict keys $settings(corners)]"
+set suffixes [dict merge $settings(corners) {typical TT}]
+if {![info exists ::env(CORNER)] || ![dict exists $suffixes $::env(CORNER)]} {
+    fail "set CORNER to one of [dict keys $suffixes]"
 }
 set corner $::env(CORNER)
 
 # one corner: its Liberty, the extracted parasitics and the functional constraints on the built tree
 if {[catch {read_db $database} message]} { fail "$database: $message" }
 define_corners $corner
-foreach file [corner_liberty [dict get $settings(corners) $corner]] { read_liberty -corner $corner $file }
+foreach file [corner_liberty [dict get $suffixes $corner]] { read_liberty -corner $corner $file }
 if {[catch {read_spef -corner $corner $spef} message]} { fail "$spef: $message" }
 read_tree_constraints
 puts "database $database"
 puts "parasitics $spef"
-puts "corner $corner ([dict get $settings(corners) $corner]), functional constraints, propagated clock"
+puts "corner $corner ([dict get $suffixes $corner]), functional constraints, propagated clock"
 
 set block [ord::get_db_block]
 proc shown {name} { string map {\\ {}} $name }
