@@ -160,8 +160,10 @@ puts "scan hops between leaf buffers: $leaf_hops_before stitched by location, $l
 
 # Each register file gets a buffer of its own near the nearest leaf buffer of its gate's subtree.
 # Its two clock pins (50 fF together) would slow a leaf that they joined directly. The buffer is fed
-# settings(cts_macro_feed_levels) levels above the leaf, so that the file is clocked no later than
-# the registers that write it, since its 50 ps hold time costs hold buffers on every input.
+# settings(cts_macro_feed_levels) levels above the leaf, so that the file is clocked close to the
+# registers that write it. Fed from three levels up, its wire loaded the gate's upper nets, the mean
+# clock arrival rose by 14 ps at the tree stage, and the reset register missed the port skew limit
+# (run 007).
 set dbu [$block getDbUnitsPerMicron]
 foreach triple $macro_clocks {
     lassign $triple inst pins gate

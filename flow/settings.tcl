@@ -72,7 +72,7 @@ set settings(corners) {slow SS fast FF}
 set settings(cts_root_buffer) BUFx12_ASAP7_75t_L
 set settings(cts_buffers) {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set settings(cts_macro_buffer) BUFx12_ASAP7_75t_L
-set settings(cts_macro_feed_levels) 3
+set settings(cts_macro_feed_levels) 2
 set settings(cts_options) {-dont_use_dummy_load}
 
 # repair after the tree and at global route (ps)
