@@ -150,7 +150,7 @@ of that row. With the default schedule every row is decoded once by each decoder
 
 E was set from a trial synthesis of the RTL at the SS corner with LVT and SLVT cells, to come
 nearest the planned 50,000 cells. Counted without buffers and ties, it gave 41,700 cells at E = 4,
-48,700 at E = 5 and 56,600 at E = 6. The RTL takes E from ``DECODERS`` in the code package and
+48,700 at E = 5 and 56,600 at E = 6 (run 001). The RTL takes E from ``DECODERS`` in the code package and
 builds for any E from 4 to 6.
 
 A decode that reads in cycle ``c`` runs three decoder stages, registered at edges ``c+1``, ``c+2``
@@ -270,15 +270,16 @@ There is one clock, ``clk``, and no asynchronous input. The two signed-off modes
 instances with the test enable on ``scan_en``: one on the row advance for the row pipeline and the
 window, and finer ones on the decoders and counters. Every flop becomes a scan flop after synthesis
 and is stitched by location into 16 chains from west to east. Once the clock tree is built, each
-chain is stitched again in leaf order, so that neighbours in a chain share a leaf buffer. fec_rx is
+chain is stitched again in leaf order, so that most neighbours in a chain share a leaf buffer (818
+of the 4,154 hops join different leaves in run 008). fec_rx is
 one flat level, so flat timing across a hierarchy does not apply.
 
 Floorplan
 ---------
 
-Data flows from west to east, and the floorplan follows it. The outline is a rectangle about 1.4 wide
-to 1 high, sized so that the synthesized cells and the macros fill 50% of the core outside the
-keep-out. The keep-out is the north-east corner, a quarter of the width by a third of the height. It
+Data flows from west to east, and the floorplan follows it. The outline is a rectangle about 1.4
+wide to 1 high, sized at RTL freeze so that the synthesized cells and the macros fill 50% of the
+core outside the keep-out. The keep-out is the north-east corner, a quarter of the width by a third of the height. It
 holds the lane's process and temperature monitor, which belongs to another owner, so it has no rows,
 no cells, no signal wires and no supply metal of this block on any layer.
 
@@ -308,9 +309,9 @@ and 1.5 mW per delay-line macro.
 Sizes and margins
 -----------------
 
-At E = 5 the frozen RTL synthesizes to 55,412 cells (49,643 without buffers). Placed, the design
-holds about 8,200 um2: standard cells with scan flops, taps and repair buffers, and 1,285 um2 of
-macros (eight banks of 6.08 by 16.8 um and two delay-line macros of 8.36 by 28.0 um). At 50% that
+At E = 5 the frozen RTL synthesizes to 55,412 cells (49,643 without buffers, run 006). The
+floorplan stage counts 8,204 um2 to place: the synthesized cells with their flops as scan flops, and
+1,285 um2 of macros (eight banks of 6.08 by 16.8 um and two delay-line macros of 8.36 by 28.0 um). At 50% that
 needs about 16,400 um2 of core outside the keep-out, so the core is 12/11 of that, about 17,900 um2.
 With the width 1.4 times the height and a 1.08 um margin the die comes out at 160.758 by 115.020 um
 (run 006), and this outline was fixed at RTL freeze. The plan's 150 by 107 um assumed 50,000 cells.

@@ -4,19 +4,36 @@ Runs
 One row per run that reached a stage. Slacks are at SS with 5% OCV and 30 ps setup uncertainty,
 in ps. Hold is at FF with 8 ps uncertainty. Placement slack uses ideal clocks and estimated wires.
 
-=== ========== ========= ========== ======= ======= ======== ========= ===== ======================
-run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   area (um2)
-=== ========== ========= ========== ======= ======= ======== ========= ===== ======================
-001 5b65dc8    4/5/6     synthesis  -       -       -        -         -     6,680 / 7,580 / 8,601
-002 3e78768    5, 55,835 placement  +117.6  0       not run  0 (probe) -     18,578 die, 8,234 cells
-003 a9bdcb4    5, 55,835 route      +42.5   0       +14.9    0         0     18,578 die, 8,557 cells
-004 4bf6937    5, 55,835 sign-off   +62.1   0       +10.0    0         0     18,578 die, 8,460 cells
-005 d8fda5b    5, 55,835 sign-off   +49.7   0       +10.9    0         0     18,578 die
-006 see below  5, 55,412 sign-off   +29.0   0       +5.0     0         0     18,490 die, 7,162 cells
-=== ========== ========= ========== ======= ======= ======== ========= ===== ======================
+=== ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
+run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   area (um2)      slices        cells
+=== ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
+001 5b65dc8    4/5/6     synthesis  -       -       -        -         -     6,680 / 7,580   -             -
+                                                                             / 8,601
+002 3e78768    5, 55,835 placement  +117.6  0       not run  0 (probe) -     18,578 die,     fixed         53,402
+                                                                             8,234 cells
+003 a9bdcb4    5, 55,835 route      +42.5   0       +14.9    0         0     18,578 die,     not run       -
+                                                                             8,557 cells
+004 4bf6937    5, 55,835 sign-off   +62.1   0       +10.0    0         0     18,578 die,     1,005, 0.000  56,810
+                                                                             8,460 cells
+005 d8fda5b    5, 55,835 sign-off   +49.7   0       +10.9    0         0     18,578 die      not run       -
+006 see below  5, 55,412 sign-off   +29.0   0       +5.0     0         0     18,490 die,     1,005, 0.000  56,619
+                                                                             7,162 cells
+007 e1424e0    5, 55,412 sign-off   +39.4   0       +14.8    0         0     18,490 die,     1,005, 0.000  55,552
+                                                                             7,087 cells
+008 aec289d    5, 55,412 sign-off   +34.9   0       +13.1    0         0     18,490 die,     1,005, 0.000  55,796
+                                                                             7,106 cells
+=== ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
 
 Run 003's slack is at global route, run 004's on extracted parasitics; its DRC count is the
 sign-off deck's. Run 006 is the RTL of commit 37aca50 (the RTL freeze) and the flow of the commit
+that adds runs/signoff.csv; its figures are those of the recorded sign-off run. Slices give the
+registers within 1 um of their sites after routing and the worst distance in um (run 002 placed
+them fixed, before routing), and cells the standard cells of the final database without filler and
+taps (run 002: placed). Run 007 failed sign-off on the port skew at SS by 0.05 ps. Run 008 is the closure and release run
+(SIGNOFF PASS, and PASS with --release). Each run that
+decided something has a record in this folder, named by its number.
+
+RTL freeze) and the flow of the commit
 that adds runs/signoff.csv; its figures are those of the recorded sign-off run. Records:
 001-decoder-count.rst, 002-first-placement.rst, 003-first-route.rst, 004-first-signoff.rst,
 005-port-buffers.rst, 006-registers-and-supply.rst.

@@ -3,15 +3,15 @@ fec_rx,bench_row_latency_cycles,42
 fec_rx,bench_rows_per_cycle,1
 fec_rx,bench_steady_end_ns,2889.97
 fec_rx,bench_steady_start_ns,50.683
-fec_rx,cell_area_um2,7162.37
+fec_rx,cell_area_um2,7105.52
 fec_rx,core_area_um2,17899.4
 fec_rx,die_area_um2,18490.4
 fec_rx,excepted_endpoints,0
 fec_rx,exceptions,2
-fec_rx,hold_slack_ns,0.004982
+fec_rx,hold_slack_ns,0.013067
 fec_rx,period_ns,1.06667
-fec_rx,power_mw,73.9346
-fec_rx,setup_slack_ns,0.029022
+fec_rx,power_mw,73.8099
+fec_rx,setup_slack_ns,0.034911
 fec_rx,synth_cells,55412
 fec_rx,timed_endpoints,18176
-fec_rx,wire_length_um,396802
+fec_rx,wire_length_um,380735

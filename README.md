@@ -6,43 +6,91 @@ sliding window of 36 rows with five syndrome decoders, and sends 111 corrected p
 row to the host-side RS encoder. It runs on one 937.5 MHz clock on ASAP7 and is hardened as one
 flat block of about 55,000 cells and ten fakeregfile macros.
 
-![fec_rx routed](doc/layout.png)
+![fec_rx floorplan](doc/layout.png)
 
-The picture is the routed database of run 006: eight virtual-buffer banks in two columns on the
-west, the window and decoders in the centre, the two delay-line macros on the east below the
-keep-out in the north-east corner.
+Legend: decoders (g_decoder[0..4]) green, u_control gold, u_delay_line pink, u_egress brown,
+u_ingress orange, u_syndrome red, u_virtual_buffer teal, u_window blue, other cells grey, slice
+registers black, macros outlined in a pale unit colour, keep-out hatched.
+
+The picture is the final database of run 008, drawn without wires by `make picture`. The eight
+virtual-buffer banks stand in two columns on the west with the syndrome generator between them, the
+window fills the centre with the decoders around it, and the two delay-line macros stand on the east
+below the keep-out in the north-east corner. Unnamed gates take the unit of the cells they drive.
 
 ## Status
 
-RTL is frozen at commit 37aca50 (rtl/ unchanged since). From here on an RTL change needs a reason
-from a report, a review or a failing test, and is recorded in runs/. The outline is fixed at
-160.758 x 115.020 um, the die that 50% starting utilization gives for the frozen RTL.
+Release 1.0 is signed off. Run 008 rebuilt the block from a clean clone of commit aec289d with an
+empty build folder. Its `SIGNOFF_ARGS=--record make signoff` read
 
-Run 006 rebuilt the block from committed files alone, from synthesis to GDS, and finished with one
-ECO stage on the routed database. Its whole sign-off run, `SIGNOFF_ARGS=--record make signoff`,
-read `SIGNOFF PASS fec_rx: 28 passed` (frozen, antenna, rebuilt, levels and faults had nothing to
-judge, and record was being written), and our own checks passed, 11 of 11. signoff/pending is
-empty. The figures below are that run's.
+```
+SIGNOFF PASS fec_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +29.0 ps, every mode and corner | 006 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (+27.4 at SS) | 006 |
-| clock pin slew at TT | at most 60 ps | 48.1 ps | 006 |
-| starting utilization outside the keep-out | 50% | 49.9% | 006 |
-| SLVT share | at most 25% of cells | 4.4% of 56,619 cells | 006 |
-| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 006 |
-| slew, capacitance, fanout | Liberty limits | pass | 006 |
-| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | 006 |
-| keep-out | no cells, wires or supply metal | empty, all layers obstructed | 006 |
-| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | 006 |
-| throughput | one row per cycle | 1.0 rows per cycle | bench workload |
-| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | bench workload, holds |
-| correction landing | within 6 cycles of the read | 5 row cycles, at most 6 clocks | model, holds |
-| cells | about 50,000 | 55,412 synthesized, 49,643 without buffers | 006 |
-| power, func workload at SS | (not a target) | 73.9 mW | 006 |
+and its 15 steps (build, sign-off command, our own checks and reports) passed. `signoff run
+signoff/fec_rx.toml --release` on the same build read
 
-Verification (model, cases, bench, coverage and mutants) is described in doc/verification.rst.
+```
+SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+signoff/pending is empty. The RTL is frozen at commit 37aca50, and the outline at 160.758 x 115.020
+um.
+
+| target | specification | measured, run 008 |
+|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +34.9 ps, every mode and corner |
+| hold, 8 ps uncertainty | slack >= 0 | +13.1 ps at FF, +37.6 ps at SS |
+| clock pin slew at TT | at most 60 ps | 46.0 ps |
+| port registers against the mean clock arrival | within 5% of the period | 45.4 ps at SS (limit 53.3) |
+| die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um |
+| starting utilization outside the keep-out | 50% | 49.9% |
+| SLVT share | at most 25% of cells | 4.4% of 55,796 cells |
+| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS |
+| slew, capacitance, fanout | Liberty limits | pass |
+| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) |
+| keep-out | no cells, wires or supply metal | empty, all layers obstructed |
+| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) |
+| throughput | one row per cycle | 1.0 rows per cycle (bench workload) |
+| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) |
+| cells | about 50,000 | 55,412 synthesized, 49,643 without buffers, 55,796 placed |
+| power, func workload at SS | (not a target) | 73.8 mW |
+
+Verification (model, cases, bench, coverage and mutants) is described in the verification document
+(fec_rx verification), and what the chip top needs in the integration notes.
+
+## What is open
+
+- Hold at FF has 13.1 ps. Every endpoint under 15 ps was repaired to 15 ps on extracted
+  parasitics, and the top must leave room for the few ps of hold that a block loses at the top.
+- DRC ran on 41 of the die's 204 windows, as the sign-off command draws them. ASAP7 has no LVS
+  deck, so LVS traced metal to the pins. The rtl check rests 51 of 14,295 compare points on 20,000
+  random cycles.
+- Timing and power through the register files rest on their typical-only views and are estimates.
+- The standalone SDCs time port paths against the mean clock arrival, which was about 22 ps apart
+  from sign-off's early and late reference on run 006's database (integration notes, Views).
+- Mutant survivors 10, 11 and 109 are argued equivalent, not caught (verification document).
+- gf_multiply and the look-up tree are written in both the decoder and the window. The RTL is frozen,
+  so they stay.
+- The LEF abstract and the Liberty models are not committed, so the sign-off command's rebuilt check
+  has nothing to compare.
+
+## Hand-off views
+
+`make views` writes every view of the final database into build/route/views, and `make signoff`
+runs it: the GDS with the register files as empty cells, the LEF abstract (pins on M4 in bit order,
+every layer obstructed over the keep-out, VDD and VSS on M9), the netlist without filler and tap
+cells, SPEF and a Liberty timing model for the slow, typical and fast corners, a standalone SDC for
+each mode and corner, the slice sites, the scan chain order, the port figures of the models, and a
+manifest with sizes and sha256 sums. Each SDC is read back alone and the LEF is checked against the
+floorplan, both also on a bad input. The views are not committed.
+
+## Release 1.0
+
+Release 1.0 is run 008 on commit aec289d, the last change to any script or constraint. The commit
+that carries its records, runs/signoff.csv and this README is tagged v1.0. Its record (runs, run
+008) gives the tool's lines, the stage times, the figures against runs 006 and 007, the worst paths
+and the view list, and the integration notes give the outline, pins, clock insertion delays, port
+budgets and figures, scan chains, supply and hold margin for the chip top.
 
 ## Layout of the repository
 
@@ -55,28 +103,31 @@ Verification (model, cases, bench, coverage and mutants) is described in doc/ver
 | tb/ | the self-checking testbench |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | synthesis settings and our own OpenROAD stages |
-| scripts/ | our own checks and CI steps |
+| scripts/ | our own checks, reports and CI steps |
 | signoff/ | sign-off configuration, the specification's limits and open items |
-| doc/ | specification, interface, design review, integration notes |
+| doc/ | specification, interface, verification, design review, integration notes |
 | runs/ | the run table and the records of runs that decided something |
 
 ## Make targets
 
-`make place` runs synthesis and our placement stages, `make final gds` the clock tree, routing, the
-ECO stage and finishing, `make views` the hand-off views (one OpenROAD session per corner) and `make
-signoff` everything from a clean checkout with the sign-off command and our own checks (slice sites,
-floorplan and keep-out, SLVT share, four-state reset simulation on both netlists, scan flush through
-all 16 chains on the final database), each check also on a bad input where it has one.
-`SIGNOFF_ARGS=--record make signoff` renews runs/signoff.csv. A stage reruns only when the content of
-one of its inputs changed. Run 006 ran `make signoff` on a build that was up to date, so its flow
-steps only confirmed the stamps; the full rebuild from a clean build folder took 90 minutes at 8
-threads for placement and 6 for routing, plus 31 minutes for the ECO stage.
+`make place` runs synthesis and our placement stages (8 threads). `make final gds` runs the clock
+tree, global and detailed routing, the ECO stage and finishing (12 threads), and `make views` the
+hand-off views. `make signoff` does all of that from a clean checkout, then the sign-off command and
+our own checks: the views' LEF and SDC checks on bad inputs, slice sites, floorplan and keep-out,
+SLVT share, four-state reset simulation on both netlists, and scan flush through all 16 chains on
+the final database, each check also on a bad input where it has one. It ends with the hold-buffer
+and clock-group reports and the picture. `SIGNOFF_ARGS=--record make signoff` renews
+runs/signoff.csv. A stage reruns only when the content of one of its inputs changed. Run 008 took
+106 minutes (placement 19, tree to views 67, sign-off command 14, our own checks and reports 7) from an empty build folder.
+
+Other targets: `make cases`, `make bench`, `make synth`, `make picture PICTURE_DB=...`,
+`make report-hold-buffers`, `make report-clock-groups`, `make check-views-test`.
 
 ## Tools
 
 The machine's ASAP7 kit and OpenROAD-flow-scripts, Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog, KLayout's Python module and the `signoff` command, which is the project's sign-off.
-Only `SIGNOFF PASS` from `signoff run signoff/fec_rx.toml` counts as signed off.
+Icarus Verilog, tclsh, KLayout's Python module and the `signoff` command, which is the project's
+sign-off. Only `SIGNOFF PASS` from `signoff run signoff/fec_rx.toml` counts as signed off.
 
 ## Test command
 
@@ -88,4 +139,4 @@ It runs the model self-test, checks that the committed cases match their generat
 `signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants`, takes the flow through
 placement (global placement without timing drive, to keep CI short), runs `signoff run --early` on the
 placed database, and runs our own floorplan, cell, reset and scan checks, each also on a bad input
-that must fail. Other targets: `make cases`, `make bench`, `make synth`, `make picture`.
+that must fail.
