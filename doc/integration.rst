@@ -117,8 +117,35 @@ Power
 The supply pins are the M9 straps of VDD and VSS, 1.6 um wide at a 10.8 um pitch. The block's own
 static drop at the functional workload's power, fed at its M9 pins, is 0.86% on VDD and 0.97% on
 VSS, worst at the register files, against the 2% limit. The top's grid and the block's drop add, so
-the top's own share must stay within the rest (1.0% on VSS). Power in functional mode at SS is
-73.8 mW, and the register files' share of it is an estimate from their stated figures.
+the top's own share must stay within the rest (1.0% on VSS).
+
+Power in functional mode at SS is 73.8 mW per lane. The sign-off command computed it on the
+bench's sustained workload at the signed-off period, with the activity of every pin annotated from
+that simulation and the parasitics extracted from the final layout. The power report of run 008
+splits it as follows:
+
+============================================== =====
+part                                           mW
+============================================== =====
+clock tree buffers and clock gates             3.5
+registers                                      4.5
+combinational logic                            4.2
+standard cells                                 12.2
+register files, Liberty power (ten macros)     50.6
+register files, the specification's figures    11.0
+register files                                 61.6
+total                                          73.8
+============================================== =====
+
+The register files' Liberty is the kit's fakeregfile view, which has a typical corner only (0.7 V,
+25 C) and gives 5.05 to 5.07 mW per macro, almost all of it internal power at the clock pins. The
+sign-off command then adds the specification's IR figures to each instance, 1.0 mW per 32x46 bank
+and 1.5 mW per 64x64 delay-line macro. Both figures describe the same macros, and their sum counts
+part of the register files' power twice. The chip top should budget 73.8 mW per lane, because
+neither figure comes from an SRAM characterized at SS and the sum covers either of them. The static
+drop above was computed at the same 73.8 mW, with every macro drawing both figures, and is the
+conservative result as well. Glitch power is not included, because the workload's activity comes
+from a simulation without cell delays.
 
 Hold margin
 -----------
@@ -134,9 +161,9 @@ What sign-off did not check
 
 The DRC deck ran on 41 of the die's 204 windows, as the sign-off command draws them. ASAP7 has no
 LVS deck, so LVS traced metal and vias to the cells' pins and extracted no device. The register
-files are black boxes in the GDS, taken as their LEF pins. Timing and power through the register
-files rest on their typical-only views and are estimates. The rtl check rests 51 of 14,295 compare
-points on 20,000 random cycles.
+files are black boxes in the GDS, taken as their LEF pins. Timing through the register files rests
+on their typical-only views, and their power on those views plus the specification's figures, so
+both are estimates. The rtl check rests 51 of 14,295 compare points on 20,000 random cycles.
 
 Views
 -----

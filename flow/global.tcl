@@ -6,8 +6,9 @@ load_stage slices
 read_flow_constraints
 check_constraints
 
-# Each timing-driven iteration re-buffers the whole netlist, about 7 minutes at 65,000 cells, so
-# CI may turn it off (FLOW_GPL_TIMING_DRIVEN=0) and leave timing to the repair at placement.
+# Each timing-driven iteration re-buffers the whole netlist. With two of them this stage took
+# 12 minutes in run 008, so CI turns it off (FLOW_GPL_TIMING_DRIVEN=0) and leaves timing to the
+# repair at placement.
 set timing_driven $settings(gpl_timing_driven)
 if {[info exists ::env(FLOW_GPL_TIMING_DRIVEN)]} { set timing_driven $::env(FLOW_GPL_TIMING_DRIVEN) }
 set options [list -routability_driven -density $settings(place_density) -pad_left 1 -pad_right 1]

@@ -33,11 +33,6 @@ taps (run 002: placed). Run 007 failed sign-off on the port skew at SS by 0.05 p
 (SIGNOFF PASS, and PASS with --release). Each run that
 decided something has a record in this folder, named by its number.
 
-RTL freeze) and the flow of the commit
-that adds runs/signoff.csv; its figures are those of the recorded sign-off run. Records:
-001-decoder-count.rst, 002-first-placement.rst, 003-first-route.rst, 004-first-signoff.rst,
-005-port-buffers.rst, 006-registers-and-supply.rst.
-
 RTL freeze
 ----------
 

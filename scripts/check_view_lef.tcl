@@ -84,8 +84,8 @@ dict for {base bits} $buses {
     incr ordered [llength $bits]
 }
 
-# True where the boxes together cover the region: every cell of the grid that their edges cut
-# the region into lies in one of them.
+# True where the boxes together cover the region. The region is cut into a grid at the box edges,
+# and every cell of that grid must lie in one of the boxes.
 proc covers {boxes region} {
     lassign $region x0 y0 x1 y1
     set xs [list $x0 $x1]

@@ -50,7 +50,7 @@ foreach master [list $settings(bank_master) $settings(delay_master)] {
 read_verilog $::env(VIEW_NETLIST)
 link_design fec_rx
 
-# The SDC is read with every message kept: a warning (a query that matches nothing, say) fails.
+# Every message of read_sdc is kept, and a warning (a query that matches nothing, say) fails.
 rename ::source ::view_source
 proc ::source {args} { fail "$::sdc sources [lindex $args end]" }
 utl::teeStringBegin

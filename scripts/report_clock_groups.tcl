@@ -19,7 +19,7 @@ if {![info exists ::env(CORNER)] || ![dict exists $suffixes $::env(CORNER)]} {
 }
 set corner $::env(CORNER)
 
-# one corner: its Liberty, the extracted parasitics and the functional constraints on the built tree
+# one corner with extracted parasitics and functional constraints
 if {[catch {read_db $database} message]} { fail "$database: $message" }
 define_corners $corner
 foreach file [corner_liberty [dict get $suffixes $corner]] { read_liberty -corner $corner $file }
@@ -32,8 +32,8 @@ puts "corner $corner ([dict get $suffixes $corner]), functional constraints, pro
 set block [ord::get_db_block]
 proc shown {name} { string map {\\ {}} $name }
 
-# sinks of clk: register clock pins under the nearest clock gate above them (none for the free-running
-# registers), register-file clock pins each under their own macro
+# Sinks of clk, grouped by the nearest clock gate above them. Registers without a gate form the
+# free-running group, and each register file is a group of its own.
 set clock_net [$block findNet clk]
 if {$clock_net eq "NULL"} { fail "no net clk in $database" }
 set sinks {}

@@ -55,7 +55,7 @@ proc has_port {net direction} {
     return 0
 }
 
-# source of a repaired net, back through buffers and inverters: {port name} or {cell instance}
+# source of a repaired net, back through buffers and inverters
 proc net_source {net} {
     while 1 {
         if {[has_port $net INPUT]} { return [list port [[lindex [$net getBTerms] 0] getName]] }
@@ -79,7 +79,7 @@ proc end_class {iterm} {
 }
 
 # Pins that the loads of a net end on, through buffers and inverters. Hold buffers joined
-# directly to the chain belong to it; those behind another buffer start a chain of their own.
+# directly to the chain belong to it, and those behind another buffer start a chain of their own.
 proc chain_ends {nets chain_var} {
     upvar $chain_var chain
     set ends {}
@@ -108,7 +108,7 @@ proc chain_ends {nets chain_var} {
     return $ends
 }
 
-# clock leaf and gate of a register: the driver of its clock net, and the clock gate above it
+# clock leaf and clock gate of a register
 proc clock_position {inst} {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set net [$iterm getNet] }
@@ -212,7 +212,7 @@ dict for {name net} $repaired {
     if {$class eq "port"} { set top "(port)" }
     dict incr by_block $top [llength $chain]
 
-    # Scan hops: the launching flop and the capturing flop compared by their clock leaf and gate.
+    # Scan hops are compared by the clock leaf and gate of the launching and capturing flops.
     if {$class eq "scan" && [llength $classes] == 1} {
         if {$source_kind ne "cell" || ![[$source getMaster] isSequential]} {
             dict incr hops not_flop

@@ -8,7 +8,8 @@ module scan_flush_tb;
   localparam integer MAX_SHIFTS = 4096;
   localparam real PERIOD = 10.0;
 
-  // chain lengths from the stitcher's chain file, inverters counted along each chain
+  // chain lengths and inversions, from the chain file of the database under test
+  // (at sign-off build/route/scan_chains.tsv, restitched in leaf order by the clock tree stage)
   integer length [CHAINS];
   integer inversions [CHAINS];
   initial begin

@@ -53,7 +53,7 @@ um.
 | throughput | one row per cycle | 1.0 rows per cycle (bench workload) |
 | row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) |
 | cells | about 50,000 | 55,412 synthesized, 49,643 without buffers, 55,796 placed |
-| power, func workload at SS | (not a target) | 73.8 mW |
+| power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) |
 
 Verification (model, cases, bench, coverage and mutants) is described in the verification document
 (fec_rx verification), and what the chip top needs in the integration notes.
@@ -65,7 +65,10 @@ Verification (model, cases, bench, coverage and mutants) is described in the ver
 - DRC ran on 41 of the die's 204 windows, as the sign-off command draws them. ASAP7 has no LVS
   deck, so LVS traced metal to the pins. The rtl check rests 51 of 14,295 compare points on 20,000
   random cycles.
-- Timing and power through the register files rest on their typical-only views and are estimates.
+- Timing and power through the register files are estimates. Timing rests on their typical-only
+  views. Power adds the specification's per-macro figures (11.0 mW) to those views' 50.6 mW and
+  so counts part of the register files' power twice. The chip top should budget the whole 73.8 mW
+  per lane (integration notes, Power).
 - The standalone SDCs time port paths against the mean clock arrival, which was about 22 ps apart
   from sign-off's early and late reference on run 006's database (integration notes, Views).
 - Mutant survivors 10, 11 and 109 are argued equivalent, not caught (verification document).
