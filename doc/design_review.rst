@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan's review findings R1 to R9 were given with the plan, before design work, and a second set
-of findings on the plan and the requirements added the cases S1 to S3. Each row gives the failing
+of findings on the plan and the requirements added the cases S1 to S3. The plan of release 1.1,
+saturating counters as a functional ECO on the release 1.0 database, was reviewed the same way
+and gave E1 to E5. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``+test`` case in tests/cases, and placement runs by their record in runs/.
 
@@ -92,3 +94,43 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - The rows and the supply grid end at the keep-out boundary, and the floorplan check looks for
        supply metal there too.
      - floorplan check on the placed database (CI) and on the routed database (make signoff)
+   * - E1
+     - Forcing D to all ones between the counter's adder and its D pin also overrides reset, read
+       and clear and the hold, because synthesis merged them into the last gate before D. At
+       2^32 - 1 a read and clear of the rows counter loads all ones again, gate simulation from
+       all ones fails the address-7 cases, and equivalence fails.
+     - serious
+     - The ECO forces D only on overflow, gated by the counter's own reset-or-clear net and by
+       access low. Overflow is q[31:4] all ones and q[3:0] plus the increment reaching 16, from the
+       register outputs in parallel (eco/counter_force.v).
+     - make check-saturation (reset and read and clear at saturation, and seen failing on a
+       variant that forces without the gating); equiv and gatesim of the ECO level, run 009
+   * - E2
+     - A copy of design.json under build/ still names the root's release 1.0 RTL, bench and
+       cases, because the sign-off command resolves design paths from the project's root, so the
+       ECO level would judge the wrapping RTL.
+     - serious
+     - make eco1-design writes the ECO level's own design file, whose RTL, bench, cases and model
+       all lie in the patched copy under build/eco1/src, and the patched bench opens its cases
+       there.
+     - rtl and bench checks of the ECO level, run 009, and in CI
+   * - E3
+     - Goals on nets_rerouted taken from the ECO's own count of removed wires fail, because the
+       router moves neighbouring nets too, and a hold repair at the 15 ps margin would buffer
+       release 1.0 endpoints far from the change (13.1 ps worst).
+     - serious
+     - The ECO repairs only the new cells' paths, with every release 1.0 cell and net held. The
+       goals on cells_added and nets_rerouted come from the trial ECO's figures with a margin.
+     - frozen and goals checks of the ECO level, run 009
+   * - E4
+     - The rebuilt check compares words, comments included, and the LEF header named the build
+       folder of its database.
+     - minor
+     - The LEF header names no build folder, and the manifest names the database relative to the
+       checkout.
+     - rebuilt check of the ECO level against the committed release 1.0 abstract, run 009
+   * - E5
+     - A second synthesis in CI adds about 6.5 minutes to 17.
+     - minor
+     - CI runs the ECO level's synthesis beside the flow to placement.
+     - CI time in the run 009 record

@@ -97,7 +97,8 @@ address      name        access contents
 
 Bits above those listed read as zero and are ignored on a write. The legality rule looks only at
 enabled decoders, so a disabled decoder may hold any position from 0 to 63, and it reads nothing. The counters are 32 bits wide and
-wrap. After reset the schedule is 0, 6, 12, 18, 24, all decoders are enabled, the counters are
+saturate at 2^32 - 1 from release 1.1 on (release 1.0 wrapped, see the specification's counter
+table). After reset the schedule is 0, 6, 12, 18, 24, all decoders are enabled, the counters are
 zero and the stream start flag is clear. The specification's counter table says at which row edge
 each counter counts. A write takes effect before the next row advance, and a read and clear returns
 the count and then clears it.

@@ -233,6 +233,15 @@ dropped       corrections dropped by the grant                   ``c+5``
 corrected     corrections granted                                ``c+5``
 ============= ================================================== ===============
 
+Each counter is 32 bits wide and saturates. A count that would carry past 2^32 - 1 leaves the
+counter at 2^32 - 1, where it stays until a read and clear or a reset, and the read and clear
+returns 2^32 - 1. Reset, read and clear and the hold of a control beat keep their priority over the
+count. Release 1.0 wrapped instead: at one row per clock the rows counter wrapped every 4.58 s
+(2^32 / 937.5 MHz), and the corrected and dropped counters, which can gain 10 at one row advance
+(five decoders with two corrections each), in 0.46 s. A monitor that reads and clears once a second
+could then take a wrapped count for a small one. The largest count at one advance is 1 for rows, 5
+for failed and stale, 8 for tag and 10 for corrected and dropped.
+
 Memories
 --------
 

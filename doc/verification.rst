@@ -144,3 +144,41 @@ while their valid bit is 0. The window counts a correction only with ``result_va
 adds ``result_failed``, which the decoder already qualifies with ``stage2_valid``. When decoder 1
 reads again, the stale data move on behind zero valid bits and are overwritten. The extra edges cost
 power only.
+
+Release 1.1: saturating counters
+--------------------------------
+
+Release 1.1 changes only the counters, which saturate at 2^32 - 1 (specification, Counters). Its
+RTL, model, bench and cases are the release 1.0 ones with eco/saturating-counters.patch applied in a
+copy under build/eco1/src, and its design file names only that copy. The model's self-test gains a
+saturation case. The bench and the cases are unchanged apart from the folder the bench opens its
+cases in, because no case can count to 2^32.
+
+The sign-off bench therefore never reaches the saturating arm of the counter update in
+fec_control. It is the one coverage exclusion of the ECO level, with its reason in
+signoff/fec_rx_eco1.toml, and the coverage report lists it (2 of 184 points left out). An own unit
+bench, tests/saturation_tb.sv, reaches it. It runs fec_control alone in Icarus behind a latch clock
+gate like the block's, presets the counter registers near 2^32 - 1, and compares all six counters
+with a small model after every clock, 2,531 checks in all. For each counter, with an increment of 1
+and with its largest increment (1 for rows, 5 for failed and stale, 8 for tag, 10 for corrected and
+dropped), it shows that
+
+* a count ending exactly on 2^32 - 1 and a count that carries past it both leave 2^32 - 1,
+* starts just below the carry (2^32 - 2 - n, 0xFFFFFFF0, a low nibble that crosses 16 below the
+  top, 0xFFFEFFFF, 0x7FFFFFFF) count normally,
+* the counter holds at 2^32 - 1 over further row advances and over accesses,
+* a read and clear at 2^32 - 1 replies 2^32 - 1, and the counter then counts from zero,
+* a reset at 2^32 - 1 clears it.
+
+``make check-saturation`` runs it on the patched RTL, and ``make check-saturation-test`` shows it
+failing on the release 1.0 RTL (266 failures, it wraps) and on
+tests/cases/control_force_ungated.patch, a variant that saturates without the reset-or-clear
+gating (284 failures). Both run in CI and in ``make signoff``.
+
+The ECO level's coverage and mutants were run on the patched copy with::
+
+    signoff run signoff/fec_rx_eco1.toml --only coverage,mutants -j 2 --out build/signoff/eco1_mutants
+
+Lines and branches are at 100 % (357 and 100), and the mutant draw is the release 1.0 one: 28 of
+30 caught over all modules and 19 of 20 in control logic, with the same three survivors as above
+(numbered 10, 11 and 108 in this draw). No mutant of the draw lies in the saturation logic.

@@ -26,26 +26,39 @@ step() {
 
 # a signoff run passes only when it ends in PARTIAL with no FAIL line
 signoff_partial() {
-  local log=$1
-  shift
-  signoff run signoff/fec_rx.toml "$@" > "$log" 2>&1
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run "signoff/$config.toml" "$@" > "$log" 2>&1
   local status=$?
   cat "$log"
   [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log" && ! grep -q '^FAIL' "$log"
 }
+export -f signoff_partial
 
 # model and generated cases
 step model-test python3 model/test_model.py
 step cases-current bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # function: lock, design, bench, coverage and mutants on the RTL
-step function signoff_partial build/ci/function.signoff --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+step function signoff_partial fec_rx build/ci/function.signoff --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# Flow through placement in its own build folder. Timing-driven global placement takes over ten
-# minutes at this size, so CI places without it and leaves timing to the repair at placement.
+# release 1.1: the ECO level's sources, design file and bench, and the counters' saturation
+step eco1-function bash -c 'make eco1-design && signoff_partial fec_rx_eco1 build/ci/eco1-function.signoff --only lock,design,bench --out build/signoff/eco1-function'
+step eco1-model-test python3 build/eco1/src/model/test_model.py
+step saturation make check-saturation
+step saturation-fails-on-bad-input make check-saturation-test
+
+# Flow through placement in its own build folder, with the ECO level's synthesis beside it.
+# Timing-driven global placement took 12 minutes in run 008, so CI places without it and leaves
+# timing to the repair at placement.
 ci_flow="FLOW_BUILD=$PWD/build/ci/flow FLOW_GPL_TIMING_DRIVEN=0"
+make eco1-synth > build/ci/eco1-synth.log 2>&1 &
+eco1_synth=$!
 step place make place $ci_flow
-step early signoff_partial build/ci/early.signoff --early build/ci/flow/placed.odb --out build/signoff/early
+step eco1-synth wait $eco1_synth
+step eco1-early signoff_partial fec_rx_eco1 build/ci/eco1-early.signoff --early build/eco1/synth/synth.v --out build/signoff/eco1-early
+step early signoff_partial fec_rx build/ci/early.signoff --early build/ci/flow/placed.odb --out build/signoff/early
 step floorplan make check-floorplan $ci_flow
 step floorplan-fails-on-bad-input make check-floorplan-test $ci_flow
 step cells make check-cells $ci_flow

@@ -24,15 +24,53 @@ step() {
   fi
 }
 
-# build
-step place make place
-step final make final gds views
+# A step in the background: its status goes to a file, and collect counts it.
+background() {
+  local name=$1
+  shift
+  ( start=$SECONDS
+    if "$@" > "build/signoff_run/$name.log" 2>&1; then echo "passed $((SECONDS - start))"; else echo "FAILED $((SECONDS - start))"; fi \
+      > "build/signoff_run/$name.status" ) &
+}
+
+collect() {
+  local name=$1
+  wait
+  read -r verdict seconds < "build/signoff_run/$name.status" || verdict=FAILED
+  if [ "$verdict" = passed ]; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "signoff: $name FAILED, last lines of build/signoff_run/$name.log:"
+    tail -25 "build/signoff_run/$name.log"
+  fi
+}
 
 # Sign-off command. OPEN, with every miss listed in signoff/pending, passes this step, and only
 # PASS signs off. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-step command bash -c 'signoff run signoff/fec_rx.toml -j 8 ${SIGNOFF_ARGS:-} | tee build/signoff_run/command.out; grep -Eq "^SIGNOFF (PASS|OPEN)" build/signoff_run/command.out'
+run_signoff() {
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "signoff/$config.toml" "$@" ${SIGNOFF_ARGS:-} | tee "build/signoff_run/$out.out"
+  grep -Eq "^SIGNOFF (PASS|OPEN)" "build/signoff_run/$out.out"
+}
 
-# our own checks on the final database and netlists
+# release 1.0, with the ECO level's sources and synthesis alongside its placement
+background eco1-synth make eco1-design eco1-synth
+step place make place
+collect eco1-synth
+step final make final gds views
+
+# release 1.0 sign-off beside the ECO stage
+background command run_signoff fec_rx command -j 4
+step eco1 make eco1 eco1-gds eco1-views
+collect command
+step command-eco1 run_signoff fec_rx_eco1 command-eco1 -j 8
+
+# our own checks on the release 1.0 database and netlists
 step views-fail-on-bad-input make check-views-test
 step slices make check-slices
 step slices-fail-on-bad-input make check-slices-test
@@ -43,7 +81,17 @@ step reset-sim bash scripts/reset_sim.sh build/flow/synth.v
 step reset-sim-final bash scripts/reset_sim.sh build/route/6_final.v
 step scan-flush bash scripts/scan_flush.sh build/route/6_final.odb build/route/scan_chains.tsv
 
-# reports for the run record: hold buffers by class, clock latency by sink group, layout picture
+# the same on the ECO database and netlists, and the counters' saturation
+step eco1-slices bash -c 'SLICES_DB=build/eco1/6_final.odb SLICES_SITES=build/flow/slice_sites.tsv openroad -no_init -exit scripts/check_slices.tcl'
+step eco1-floorplan bash -c 'FLOORPLAN_DB=build/eco1/6_final.odb FLOORPLAN_STITCHED=1 FLOORPLAN_TMP=build/eco1 openroad -no_init -exit scripts/check_floorplan.tcl'
+step eco1-cells bash -c 'CELLS_INPUT=build/eco1/6_final.odb openroad -no_init -exit scripts/check_cells.tcl'
+step eco1-reset-sim bash scripts/reset_sim.sh build/eco1/synth/synth.v
+step eco1-reset-sim-final bash scripts/reset_sim.sh build/eco1/6_final.v
+step eco1-scan-flush bash scripts/scan_flush.sh build/eco1/6_final.odb build/route/scan_chains.tsv
+step saturation make check-saturation
+step saturation-fails-on-bad-input make check-saturation-test
+
+# reports for the run records: hold buffers by class, clock latency by sink group, layout picture
 step hold-buffers make report-hold-buffers
 step clock-groups make report-clock-groups
 step picture make picture PICTURE_DB=build/route/6_final.odb
