@@ -4,7 +4,7 @@
 # eco1-src     the release 1.0 rtl/, tb/, model/ and tests/cases/ copied under build/eco1/src, and
 #              eco/saturating-counters.patch applied there
 # eco1-design  the ECO level's design file, build/eco1/fec_rx_eco1.json, naming only the copy
-# eco1-synth   synthesis of the patched RTL (files.synth of the ECO level)
+# eco1-synth   synthesis of the patched RTL, from which eco1-synth-netlist takes the counter cones
 
 ECO1_BUILD ?= $(FLOW_ROOT)/build/eco1
 ECO1_SRC    = $(ECO1_BUILD)/src
@@ -97,3 +97,12 @@ check-saturation-test: eco1-src
 .PHONY: eco1-views
 eco1-views: $(ECO1_BUILD)/6_final.gds
 	$(call views_recipe,$(ECO1_BUILD),$(ROUTE_BUILD)/scan_chains.tsv)
+
+# files.synth of the ECO level: the release 1.0 synthesis with the counter cones of the patched one
+# (scripts/eco1_synth_netlist.py says why)
+$(ECO1_BUILD)/synth_eco1.v: $(FLOW_BUILD)/synth.v $(ECO1_BUILD)/synth/synth.v $(call route_stamp,scripts/eco1_synth_netlist.py)
+	python3 $(FLOW_ROOT)/scripts/eco1_synth_netlist.py $(FLOW_BUILD)/synth.v $(ECO1_BUILD)/synth/synth.v $@.part
+	mv $@.part $@
+
+.PHONY: eco1-synth-netlist
+eco1-synth-netlist: $(ECO1_BUILD)/synth_eco1.v

@@ -272,6 +272,7 @@ proc legalize_new {insts} {
     foreach inst $insts { lappend names [$inst getName] }
     set_placement_padding -instances [get_cells $names] -left 1 -right 1
     detailed_placement
+    set_placement_padding -instances [get_cells $names] -left 0 -right 0
     foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
@@ -402,45 +403,4 @@ set changed [lsort -unique $changed]
 puts "ECO nets rerouted: [llength $changed]"
 foreach name $changed { puts "  $name" }
 
-# fillers back in their places where no new cell stands, then filler in the rest
-set taken [dict create]
-foreach inst $added {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach filler $fillers {
-    lassign $filler name master_name x y orient
-    set master [[ord::get_db] findMaster $master_name]
-    set right [expr {$x + [$master getWidth]}]
-    set free 1
-    if {[dict exists $taken $y]} {
-        foreach span [dict get $taken $y] {
-            if {[lindex $span 0] < $right && [lindex $span 1] > $x} { set free 0; break }
-        }
-    }
-    if {!$free} continue
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
-puts "fillers restored in place: $restored of [llength $fillers]"
-filler_placement $settings(fill_cells)
-check_placement -verbose
-global_connect
-
-set physical {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [lsearch -exact $physical [$master getName]] >= 0} continue
-    set signal 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
-    }
-    if {!$signal} { lappend physical [$master getName] }
-}
-save_stage 6_final
-write_def $flow_build/6_final.def
-write_verilog -remove_cells $physical $flow_build/6_final.v
+source [file join [file dirname [info script]] eco1_finish.tcl]

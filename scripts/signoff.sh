@@ -62,6 +62,7 @@ run_signoff() {
 background eco1-synth make eco1-design eco1-synth
 step place make place
 collect eco1-synth
+step eco1-netlist make eco1-synth-netlist
 step final make final gds views
 
 # release 1.0 sign-off beside the ECO stage

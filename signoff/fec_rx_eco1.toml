@@ -6,7 +6,7 @@ design = "build/eco1/fec_rx_eco1.json"
 patience = 4
 
 [files]
-synth = "build/eco1/synth/synth.v"
+synth = "build/eco1/synth_eco1.v"
 odb = "build/eco1/6_final.odb"
 gds = "build/eco1/6_final.gds"
 
@@ -49,3 +49,24 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 [[rebuilt]]
 committed = "views/release-1.0/fec_rx.lef"
 built = "build/eco1/views/fec_rx.lef"
+
+# The ECO adds cells and moves or removes none.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The trial ECO on run 008's database added 371 cells (365 of the patch, 6 of its repair), and the
+# ceiling leaves 10% for a repair that differs.
+[[goal]]
+figure = "cells_added"
+max = 410
+
+# The trial rerouted 931 nets, 800 of them on the new cells and the rest neighbours that the router
+# moved by its own choice. The ceiling leaves 30%, since those neighbours follow the router.
+[[goal]]
+figure = "nets_rerouted"
+max = 1200
