@@ -88,13 +88,13 @@ views: $(ROUTE_BUILD)/6_final.gds
 
 # the LEF and SDC checks of the views, each seen failing on a bad input
 check-views-test: $(ROUTE_BUILD)/6_final.odb
-	@mkdir -p $(VIEWS_LOG)
+	@mkdir -p $(ROUTE_BUILD)/log
 	! VIEW_LEF=tests/cases/view_lef_keepout_open.lef VIEW_DB=$< \
-	    $(OPENROAD) -no_init -exit scripts/check_view_lef.tcl > $(VIEWS_LOG)/views_check_lef_keepout_open.log 2>&1
-	grep 'keep-out .* not covered by obstructions on M1, ' $(VIEWS_LOG)/views_check_lef_keepout_open.log
+	    $(OPENROAD) -no_init -exit scripts/check_view_lef.tcl > $(ROUTE_BUILD)/log/views_check_lef_keepout_open.log 2>&1
+	grep 'keep-out .* not covered by obstructions on M1, ' $(ROUTE_BUILD)/log/views_check_lef_keepout_open.log
 	! VIEW_SDC=tests/cases/view_sdc_delays_missing.sdc VIEW_NETLIST=$(ROUTE_BUILD)/6_final.v VIEW_CORNER=slow VIEW_MODE=func \
-	    $(OPENROAD) -no_init -exit scripts/check_view_sdc.tcl > $(VIEWS_LOG)/views_check_sdc_delays_missing.log 2>&1
-	grep 'port delays missing' $(VIEWS_LOG)/views_check_sdc_delays_missing.log
+	    $(OPENROAD) -no_init -exit scripts/check_view_sdc.tcl > $(ROUTE_BUILD)/log/views_check_sdc_delays_missing.log 2>&1
+	grep 'port delays missing' $(ROUTE_BUILD)/log/views_check_sdc_delays_missing.log
 
 # Every level from a clean checkout to GDS and views, the sign-off command, and our own checks.
 # A failing check does not stop the others, and the last line counts them.
