@@ -104,7 +104,8 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
        access low. Overflow is q[31:4] all ones and q[3:0] plus the increment reaching 16, from the
        register outputs in parallel (eco/counter_force.v).
      - make check-saturation (reset and read and clear at saturation, and seen failing on a
-       variant that forces without the gating); equiv and gatesim of the ECO level, run 009
+       variant that forces without the gating); equiv of the ECO level against the counter cones
+       of the patched RTL's synthesis, and gatesim, run 009
    * - E2
      - A copy of design.json under build/ still names the root's release 1.0 RTL, bench and
        cases, because the sign-off command resolves design paths from the project's root, so the

@@ -4,7 +4,38 @@ fec_rx integration notes
 fec_rx is hardened as one flat block, one instance per optical lane. These notes give what the chip
 top needs to place, connect, time and check it. The ports and their behaviour are in the interface
 document (fec_rx interface), and the code and pipeline in the specification. Every figure below is
-from the release run, run 008, unless another run is named.
+from run 008, the release 1.0 run, unless another run is named.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the function of the six event counters only. They saturate at 2^32 - 1
+instead of wrapping (specification, Counters), so a monitor that reads and clears them once a
+second can no longer take a wrapped count for a small one. The change is a functional ECO on the
+routed release 1.0 database: 365 cells ahead of the counter registers' D pins, placed in free sites
+with every release 1.0 cell held, and only the changed nets routed again. Outline, pins, pin order,
+placement, clock tree and LEF abstract are those of release 1.0, which the sign-off command's
+frozen and rebuilt checks confirm for run 009. Take every view from the release 1.1 run
+(build/eco1/views of ``make signoff``). The LEF equals the committed release 1.0 abstract word
+for word, so a top placed with release 1.0 needs no floorplan change. Netlist, GDS, SPEF, Liberty
+and SDC are new, and the figures of run 009 replace release 1.0's where they differ:
+
+================================= ================ ================
+figure                            release 1.1      release 1.0
+================================= ================ ================
+setup at SS                       +31.9 ps         +34.9 ps
+hold at FF                        +13.5 ps         +13.1 ps
+mean clock arrival, SS, TT, FF    311.4, 234.8,    311.5, 234.8,
+                                  191.1 ps         191.2 ps
+port skew at SS                   45.3 ps          45.4 ps
+power, functional workload at SS  73.8 mW          73.8 mW
+static drop, VDD and VSS          0.86%, 0.97%     0.86%, 0.97%
+cells                             56,167           55,796
+================================= ================ ================
+
+The worst setup path of release 1.1 is still decoder 3's first stage after the schedule select, at
++31.9 ps, 3.0 ps less than in release 1.0. The counter paths through the cells that the ECO added
+follow at +32.0 ps.
 
 Outline and pins
 ----------------
@@ -50,7 +81,8 @@ TT         234.8 ps       184.7 to 232.7 ps             205.4 to 226.0 ps
 FF         191.2 ps       148.2 to 191.2 ps             166.7 to 185.4 ps
 ========== ============== ============================= =============================
 
-The mean arrival is the sign-off command's, in functional mode, and the port budgets count from it.
+The mean arrival is the sign-off command's, in functional mode. The port budgets count from the
+clock at the register nearest to it (see Views).
 The other columns are early arrivals from make report-clock-groups. The earliest register is the
 reset register ``rst``, and the register files are listed by the mean of their two clock pins. All
 figures include the delay of the BUFx4 that the SDC puts in front of the clk pin.
@@ -150,11 +182,12 @@ from a simulation without cell delays.
 Hold margin
 -----------
 
-The worst hold slack at FF is +13.1 ps, and +37.6 ps at SS. Every path under 15 ps at FF was
+The worst hold slack at FF is +13.1 ps in release 1.0 and +13.5 ps in release 1.1, and +37.6 and
++36.5 ps at SS. Every path under 15 ps at FF was
 repaired to 15 ps on extracted parasitics, so about 13 ps is left for what the top adds, since a
 block often reads a few ps worse hold at the top than alone. The worst hold paths are scan and
 functional hops from the free-running registers to registers under the row gate. Setup at SS has
-+34.9 ps, on decoder 3's first stage.
++34.9 ps in release 1.0 and +31.9 ps in release 1.1, on decoder 3's first stage.
 
 What sign-off did not check
 ---------------------------
@@ -168,32 +201,90 @@ both are estimates. The rtl check rests 51 of 14,295 compare points on 20,000 ra
 Views
 -----
 
-``make views`` writes every view from the final database into build/route/views, and make signoff
-runs it. The views of run 008 are:
+``make eco1-views`` writes every view of the release 1.1 database into build/eco1/views, and
+``make views`` those of release 1.0 into build/route/views. make signoff runs both. The release 1.1
+views of run 009 are:
 
 =============================== ============== =================================================
 file                            bytes          contents
 =============================== ============== =================================================
-fec_rx.gds                      93,165,278     layout, register files as empty cells
-fec_rx.lef                      44,163         abstract: pins, obstructions, M9 supply pins
-fec_rx.v                        6,597,851      netlist without filler and tap cells
+fec_rx.gds                      94,061,842     layout, register files as empty cells
+fec_rx.lef                      44,181         abstract: pins, obstructions, M9 supply pins,
+                                               equal to the committed release 1.0 abstract
+fec_rx.v                        6,641,409      netlist without filler and tap cells
 fec_rx_slow.lib, _typical,      about 226,000  timing models at SS, TT and FF, from extracted
 _fast                                          parasitics, without port driving cells
-fec_rx_slow.spef, _typical,     101,898,996    parasitics, each (one set of rules serves all three)
+fec_rx_slow.spef, _typical,     103,543,304    parasitics, each (one set of rules serves all three)
 _fast
-fec_rx_func_slow.sdc and five   1,502 to 1,530 standalone constraints per mode and corner
+fec_rx_func_slow.sdc and five   1,628 to 1,675 standalone constraints per mode and corner
 more
 fec_rx_slices.tsv               60,824         slice sites in block coordinates
-fec_rx_scan_chains.tsv          225,646        order of the 16 scan chains
+fec_rx_scan_chains.tsv          225,646        order of the 16 scan chains, unchanged
 port_figures.txt                1,730          port figures of the timing models
 MANIFEST.txt                                   sizes and sha256 of the above, commit and run
 =============================== ============== =================================================
 
-The SDCs stand alone: each names the clock, uncertainties, derates, the case value of scan_en for
-its mode, the port drive and load, and the port delays with the mean clock arrival of its corner
-written as a number. They time the port paths against the mean, whereas sign-off takes the
-reference register's late arrival for the maximum and its early arrival for the minimum. On run
-006's database the difference was about 22 ps at SS in both directions.
+Each SDC stands alone for one mode and corner. It names the clock, uncertainties, derates, the
+case value of scan_en for its mode and the port drive and load. Its port delays are the
+specification's budgets, counted from the clock at one register, the one nearest the mean clock
+arrival. This is how sign-off times the ports. There a port delay has that register as its
+reference pin, and OpenSTA takes the register's late clock arrival for a ``-max`` delay and its
+early arrival for a ``-min`` delay. The SDC writes both arrivals of its corner as numbers, for
+example 333.9 ps and 289.0 ps at u_window.g_entry[26].shifted_valid[0] at SS. They lie 22.4 ps
+either side of the mean at SS, 16.4 ps at TT and 13.1 ps at FF, mostly from the 5% late and early
+derates on the clock path. The release 1.0 views counted every delay from the mean, so their
+input slack was higher and their output slack lower than sign-off's by about those amounts.
+
+The ECO moved no clock buffer, and the release 1.1 SDCs of run 009 take arrivals within 0.4 ps of
+these (333.9 and 289.0 ps at SS, at a neighbouring window register). We read each SDC alone in
+OpenSTA with fec_rx.v, the kit Liberty of its corner and the SPEF of its corner, all from run 008
+with the views script of release 1.1, and compared the worst input and output slack with sign-off's timing
+reports of the same run:
+
+=====  =======  ============  =============  ===============  ===============
+mode   corner   slack         sign-off (ps)  standalone (ps)  difference (ps)
+=====  =======  ============  =============  ===============  ===============
+func   slow     input setup   114.89         114.91           +0.02
+func   slow     output setup  325.98         325.96           -0.02
+func   slow     input hold    55.77          55.72            -0.04
+func   slow     output hold   72.27          72.31            +0.04
+func   typical  input setup   258.04         258.02           -0.02
+func   typical  output setup  382.36         382.38           +0.02
+func   typical  input hold    38.04          38.05            +0.01
+func   typical  output hold   43.15          43.14            -0.01
+func   fast     input setup   326.95         326.91           -0.05
+func   fast     output setup  413.66         413.71           +0.05
+func   fast     input hold    29.00          29.04            +0.04
+func   fast     output hold   26.87          26.84            -0.04
+shift  slow     input setup   6473.22        6473.24          +0.02
+shift  slow     output setup  6789.31        6841.05          +51.74
+shift  slow     input hold    55.77          55.72            -0.04
+shift  slow     output hold   72.27          72.31            +0.04
+shift  typical  input setup   6616.37        6616.35          -0.02
+shift  typical  output setup  6845.69        6881.76          +36.07
+shift  typical  input hold    38.04          38.05            +0.01
+shift  typical  output hold   43.15          43.14            -0.01
+shift  fast     input setup   6685.29        6685.24          -0.05
+shift  fast     output setup  6876.99        6903.27          +26.28
+shift  fast     input hold    29.00          29.04            +0.04
+shift  fast     output hold   26.87          26.84            -0.04
+=====  =======  ============  =============  ===============  ===============
+
+Every functional figure and three of the four in shift agree within 0.05 ps, which is the
+rounding of the arrivals to 0.1 ps. Output setup in shift does not, and the standalone figure is
+optimistic by 26 to 52 ps. In sign-off its worst path starts at a register behind a clock gate
+(g_decoder[4].u_decoder.stage2_first[4] to scan_out[15]). The shift SDC holds scan_en at 1. With
+the kit's SEQ Liberty, OpenSTA then disables the clock gate's unconditional CLK to GCLK arc,
+because the gate's conditional fall arc (``when : "(ENA) + (!ENA * SE)"``) is true. The rising
+clock no longer reaches the gated registers, which are left unclocked (7,085 unconstrained
+endpoints at SS), and the worst output path reported is from u_egress.tx_data[15] to
+scan_out[1]. Sign-off reads a copy of the SEQ Liberty in which that arc has no condition, so every
+gate passes the clock in shift. Read with that copy in place of the kit's, the shift SDCs agree
+with sign-off within 0.05 ps in all four figures at every corner.
+
+A chip top that times the shift mode with the kit Liberty will therefore find the gated registers
+of fec_rx unclocked, and their shift paths untimed. Sign-off's output setup slack in shift, not
+the standalone figure, is the one to budget against.
 
 To hold the slice registers in a chip top that flattens the block or places it again, run
 scripts/check_slices.tcl on the top's database with the sites table of the views, the block's

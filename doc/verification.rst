@@ -175,10 +175,22 @@ failing on the release 1.0 RTL (266 failures, it wraps) and on
 tests/cases/control_force_ungated.patch, a variant that saturates without the reset-or-clear
 gating (284 failures). Both run in CI and in ``make signoff``.
 
-The ECO level's coverage and mutants were run on the patched copy with::
+In the ECO level's sign-off of run 009 (``signoff run signoff/fec_rx_eco1.toml`` on the patched
+copy), lines and branches are at 100 % (357 and 100), and the mutant draw is the release 1.0 one:
+28 of 30 caught over all modules and 19 of 20 in control logic, with the same three survivors as
+above (numbered 10, 11 and 108 in this draw). No mutant of the draw lies in the saturation logic.
+The sign-off bench passed all 12 runs on the patched RTL and in gate simulation of both netlists.
 
-    signoff run signoff/fec_rx_eco1.toml --only coverage,mutants -j 2 --out build/signoff/eco1_mutants
+The sign-off command's equivalence compares the ECO's final netlist with files.synth. A whole
+synthesis of the patched RTL maps the syndrome XOR trees differently from release 1.0, and in the
+trial ECO on run 008's database the command left 32 registers of the syndrome generator and the
+window undecided (ABC at its own conflict limit), although no RTL there changed. files.synth is
+therefore the release 1.0 synthesis with the fan-in cones of the 192 counter registers taken from
+the synthesis of the patched RTL (scripts/eco1_synth_netlist.py). Against it the trial's
+equivalence passed all six items in 41 s, so the ECO's forcing cells are proved against an
+independent synthesis of the saturating counters, and every other register against release 1.0's
+synthesis. Run 009 gave the same result (6 of 6 items, 4,171 registers proved). The rtl check
+compares the final netlist with the patched RTL itself, and in run 009 proved 4,561 of 4,612
+register next states, the counters among them, leaving the same 51 syndrome points as release 1.0
+to 20,000 random cycles.
 
-Lines and branches are at 100 % (357 and 100), and the mutant draw is the release 1.0 one: 28 of
-30 caught over all modules and 19 of 20 in control logic, with the same three survivors as above
-(numbered 10, 11 and 108 in this draw). No mutant of the draw lies in the saturation logic.

@@ -22,6 +22,10 @@ run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   are
                                                                              7,087 cells
 008 aec289d    5, 55,412 sign-off   +34.9   0       +13.1    0         0     18,490 die,     1,005, 0.000  55,796
                                                                              7,106 cells
+009 cf24990    5, 55,412 sign-off   +34.9   0       +13.1    0         0     18,490 die,     1,005, 0.000  55,796
+                                                                             7,106 cells
+009 cf24990    5, 55,582 ECO,       +31.9   0       +13.5    -         0     18,490 die,     1,005, 0.000  56,167
+                         sign-off                                            7,142 cells
 === ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
 
 Run 003's slack is at global route, run 004's on extracted parasitics; its DRC count is the
@@ -30,7 +34,9 @@ that adds runs/signoff.csv; its figures are those of the recorded sign-off run. 
 registers within 1 um of their sites after routing and the worst distance in um (run 002 placed
 them fixed, before routing), and cells the standard cells of the final database without filler and
 taps (run 002: placed). Run 007 failed sign-off on the port skew at SS by 0.05 ps. Run 008 is the closure and release run
-(SIGNOFF PASS, and PASS with --release). Each run that
+(SIGNOFF PASS, and PASS with --release). Run 009 is the release 1.1 run: it rebuilt release 1.0,
+whose figures equal run 008's, and its second row is the saturating-counter ECO on that database
+(files.synth with 55,582 cells; the ECO has no global route of its own). Each run that
 decided something has a record in this folder, named by its number.
 
 RTL freeze

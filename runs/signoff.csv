@@ -15,3 +15,19 @@ fec_rx,setup_slack_ns,0.034911
 fec_rx,synth_cells,55412
 fec_rx,timed_endpoints,18176
 fec_rx,wire_length_um,380735
+fec_rx-eco1,bench_row_latency_cycles,42
+fec_rx-eco1,bench_rows_per_cycle,1
+fec_rx-eco1,bench_steady_end_ns,2889.97
+fec_rx-eco1,bench_steady_start_ns,50.683
+fec_rx-eco1,cell_area_um2,7142.41
+fec_rx-eco1,core_area_um2,17899.4
+fec_rx-eco1,die_area_um2,18490.4
+fec_rx-eco1,excepted_endpoints,0
+fec_rx-eco1,exceptions,2
+fec_rx-eco1,hold_slack_ns,0.013476
+fec_rx-eco1,period_ns,1.06667
+fec_rx-eco1,power_mw,73.8372
+fec_rx-eco1,setup_slack_ns,0.031922
+fec_rx-eco1,synth_cells,55582
+fec_rx-eco1,timed_endpoints,18176
+fec_rx-eco1,wire_length_um,389856

@@ -12,116 +12,181 @@ Legend: decoders (g_decoder[0..4]) green, u_control gold, u_delay_line pink, u_e
 u_ingress orange, u_syndrome red, u_virtual_buffer teal, u_window blue, other cells grey, slice
 registers black, macros outlined in a pale unit colour, keep-out hatched.
 
-The picture is the final database of run 008, drawn without wires by `make picture`. The eight
-virtual-buffer banks stand in two columns on the west with the syndrome generator between them, the
-window fills the centre with the decoders around it, and the two delay-line macros stand on the east
-below the keep-out in the north-east corner. Unnamed gates take the unit of the cells they drive.
+The picture is the release 1.0 final database of run 009, drawn without wires by `make picture`.
+The eight virtual-buffer banks stand in two columns on the west with the syndrome generator between
+them, the window fills the centre with the decoders around it, and the two delay-line macros stand
+on the east below the keep-out in the north-east corner. Unnamed gates take the unit of the cells
+they drive. The release 1.1 ECO adds 365 small gates beside their neighbours and moves nothing.
 
 ## Status
 
-Release 1.0 is signed off. Run 008 rebuilt the block from a clean clone of commit aec289d with an
-empty build folder. Its `SIGNOFF_ARGS=--record make signoff` read
+Release 1.1 is signed off. Run 009 rebuilt release 1.0 from a clean clone of commit cf24990 with an
+empty build folder, signed it off, applied the release 1.1 ECO to its routed database and signed
+that off. Its `SIGNOFF_ARGS=--record make signoff` read
 
 ```
 SIGNOFF PASS fec_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS fec_rx-eco1: 30 passed; not applicable: antenna, levels, faults, record
 ```
 
-and its 15 steps (build, sign-off command, our own checks and reports) passed. `signoff run
-signoff/fec_rx.toml --release` on the same build read
+and 26 of its 27 steps (both builds, both sign-off runs, our own checks on both databases, and the
+reports) passed. The one that failed is our own check that the views' LEF and SDC checks fail on
+bad inputs: its make target still named a variable that an earlier commit had removed, and it
+stopped before checking anything. Commit 5805e4e fixes the target, and on run 009's build it then
+passed. `signoff run CONFIG --release` on the same build read
 
 ```
 SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS fec_rx-eco1: 31 passed; not applicable: antenna, levels, faults
 ```
 
-signoff/pending is empty. The RTL is frozen at commit 37aca50, and the outline at 160.758 x 115.020
-um.
+signoff/pending is empty. The RTL of release 1.0 is frozen at commit 37aca50 and locked, and the
+outline at 160.758 x 115.020 um.
 
-| target | specification | measured, run 008 |
-|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +34.9 ps, every mode and corner |
-| hold, 8 ps uncertainty | slack >= 0 | +13.1 ps at FF, +37.6 ps at SS |
-| clock pin slew at TT | at most 60 ps | 46.0 ps |
-| port registers against the mean clock arrival | within 5% of the period | 45.4 ps at SS (limit 53.3) |
-| die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um |
-| starting utilization outside the keep-out | 50% | 49.9% |
-| SLVT share | at most 25% of cells | 4.4% of 55,796 cells |
-| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS |
-| slew, capacitance, fanout | Liberty limits | pass |
-| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) |
-| keep-out | no cells, wires or supply metal | empty, all layers obstructed |
-| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) |
-| throughput | one row per cycle | 1.0 rows per cycle (bench workload) |
-| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) |
-| cells | about 50,000 | 55,412 synthesized, 49,643 without buffers, 55,796 placed |
-| power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) |
+| target | specification | release 1.1, run 009 | release 1.0, run 009 |
+|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +31.9 ps, every mode and corner | +34.9 ps |
+| hold, 8 ps uncertainty | slack >= 0 | +13.5 ps at FF, +36.5 ps at SS | +13.1 ps at FF, +37.6 ps at SS |
+| clock pin slew at TT | at most 60 ps | 46.0 ps | 46.0 ps |
+| port registers against the mean clock arrival | within 5% of the period | 45.3 ps at SS (limit 53.3) | 45.4 ps at SS |
+| die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same |
+| starting utilization outside the keep-out | 50% | 49.9% (release 1.0 placement) | 49.9% |
+| SLVT share | at most 25% of cells | 4.4% of 56,167 cells | 4.4% of 55,796 cells |
+| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS |
+| slew, capacitance, fanout | Liberty limits | pass | pass |
+| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same |
+| keep-out | no cells, wires or supply metal | empty, all layers obstructed | the same |
+| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | pass, the same |
+| throughput | one row per cycle | 1.0 rows per cycle (bench workload) | the same |
+| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | the same |
+| cells | about 50,000 | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,412 synthesized, 49,643 without buffers, 55,796 placed |
+| power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) | 73.8 mW, the same split |
 
-Verification (model, cases, bench, coverage and mutants) is described in the verification document
-(fec_rx verification), and what the chip top needs in the integration notes.
+Verification (model, cases, bench, coverage, mutants and the saturation test) is described in the
+verification document (fec_rx verification), and what the chip top needs in the integration notes.
+
+## Release 1.1
+
+Release 1.1 is run 009 on commit cf24990. The only script change after it is the make target of
+one own check (commit 5805e4e, see Status), and the commit that carries the records is tagged
+v1.1. Its record (runs, run 009) gives the ECO stage's own lines, the frozen figures, the stage
+times and the figures against run 008. For the chip top only the counters' function changed. The six event counters saturate at 2^32 - 1 instead of wrapping, and hold there until a
+read and clear or a reset (specification, Counters). Outline, pins, pin order, placement, clock
+tree and the LEF abstract are those of release 1.0: sign-off's frozen check found no change to
+them, and its rebuilt check found the ECO's LEF word for word equal to the committed release 1.0
+abstract (views/release-1.0/fec_rx.lef). Take the other views from the release 1.1 run.
+
+The change is a functional ECO on the routed release 1.0 database, as the locked release 1.0 RTL
+and scripts stay as they are:
+
+- eco/saturating-counters.patch changes the RTL, the model and its self-test, and the bench's case
+  folder. `make eco1-src` applies it to a copy under build/eco1/src, and `make eco1-design` writes
+  the ECO level's design file, which names only that copy.
+- flow/eco1.tcl adds the cells of eco/counter_force.v ahead of the 192 counter registers' D pins.
+  They force D to one only on overflow while the register would add, gated by each counter's own
+  reset-or-clear net and by access low. The new cells go into free sites beside their neighbours
+  with every placed cell held, only the new cells' paths are repaired, only the changed nets are
+  routed again, and the counter paths are checked on extracted parasitics.
+- signoff/fec_rx_eco1.toml signs off the ECO level with the same locked limits, a `[frozen]` table
+  from the release 1.0 database, goals on the cells and nets the ECO may touch, and the release 1.0
+  LEF under `[[rebuilt]]`.
+- tests/saturation_tb.sv presets the counters in a unit bench of the control unit and shows each
+  one saturating, holding, replying 2^32 - 1 to a read and clear and clearing on reset.
+  `make check-saturation-test` shows it failing on the release 1.0 RTL and on a variant without the
+  reset-or-clear gating.
+
+| ECO figure (run 009) | value |
+|---|---|
+| cells added (sign-off's frozen figure) | 371: 365 of the patch, 5 buffers and 1 clone from its repair |
+| cells moved, removed, resized | 0, 0, 0 |
+| nets rerouted (sign-off's frozen figure) | 931, of which 800 on the new cells |
+| setup at SS before and after, all endpoints (counters) | +34.9 ps (+145.7) before, +31.9 ps (+32.0) after |
+| hold at FF before and after, all endpoints (counters) | +13.1 ps (+30.7) before, +13.5 ps (+52.2) after |
+| clock pin slew at TT after | 46.0 ps |
+| frozen ports, pins, pin order, outline, placement, clock tree | 0 changes each |
+
+## Release 1.0
+
+Release 1.0 is run 008 on commit aec289d, tagged v1.0, and stays buildable: `make final` still
+rebuilds its database from the locked RTL and its scripts, which changed since in comments only
+(the release 1.0 netlist of run 009 equals run 008's byte for byte), and run 009 rebuilt and
+signed it off again (the release 1.0 column above). Its record (runs, run 008) gives the stage
+times, the worst paths and the views.
 
 ## What is open
 
-- Hold at FF has 13.1 ps. Every endpoint under 15 ps was repaired to 15 ps on extracted
-  parasitics, and the top must leave room for the few ps of hold that a block loses at the top.
+- Hold at FF has 13.5 ps in release 1.1 and 13.1 ps in release 1.0. Every endpoint under 15 ps was
+  repaired to 15 ps on extracted parasitics in release 1.0, and the ECO left those endpoints as
+  they were. The top must leave room for the few ps of hold that a block loses at the top.
+- Setup at SS lost 3.0 ps in release 1.1. Its worst path is still decoder 3's first stage after
+  the schedule select (+31.9 ps), and the counter paths through the new cells follow at +32.0 ps.
+  Which rerouted wire cost the 3.0 ps was not traced.
+- The ECO level's files.synth is the release 1.0 synthesis with the counter cones of the patched
+  RTL's synthesis. A whole resynthesis left 32 syndrome and window registers undecided in
+  sign-off's equivalence, although no RTL there changed (verification document, Release 1.1).
 - DRC ran on 41 of the die's 204 windows, as the sign-off command draws them. ASAP7 has no LVS
-  deck, so LVS traced metal to the pins. The rtl check rests 51 of 14,295 compare points on 20,000
-  random cycles.
+  deck, so LVS traced metal to the pins. The rtl check rests 51 of 14,295 compare points (syndrome
+  registers) on 20,000 random cycles, in both releases.
 - Timing and power through the register files are estimates. Timing rests on their typical-only
   views. Power adds the specification's per-macro figures (11.0 mW) to those views' 50.6 mW and
   so counts part of the register files' power twice. The chip top should budget the whole 73.8 mW
   per lane (integration notes, Power).
-- The standalone SDCs time port paths against the mean clock arrival, which was about 22 ps apart
-  from sign-off's early and late reference on run 006's database (integration notes, Views).
-- Mutant survivors 10, 11 and 109 are argued equivalent, not caught (verification document).
-- gf_multiply and the look-up tree are written in both the decoder and the window. The RTL is frozen,
-  so they stay.
-- The LEF abstract and the Liberty models are not committed, so the sign-off command's rebuilt check
-  has nothing to compare.
+- Shift-mode output setup in the standalone SDCs reads 26 to 52 ps better than sign-off with the
+  kit Liberty, whose clock-gate arc leaves the gated registers unclocked with scan_en at 1
+  (integration notes, Views).
+- Mutant survivors 10, 11 and 108 (109 in the release 1.0 draw) are argued equivalent, not caught
+  (verification document). No mutant of the draw lies in the saturation logic, which the
+  saturation test covers instead.
+- gf_multiply and the look-up tree are written in both the decoder and the window. The RTL is
+  locked, so they stay.
 
 ## Hand-off views
 
-`make views` writes every view of the final database into build/route/views, and `make signoff`
-runs it: the GDS with the register files as empty cells, the LEF abstract (pins on M4 in bit order,
-every layer obstructed over the keep-out, VDD and VSS on M9), the netlist without filler and tap
-cells, SPEF and a Liberty timing model for the slow, typical and fast corners, a standalone SDC for
-each mode and corner, the slice sites, the scan chain order, the port figures of the models, and a
-manifest with sizes and sha256 sums. Each SDC is read back alone and the LEF is checked against the
-floorplan, both also on a bad input. The views are not committed.
-
-## Release 1.0
-
-Release 1.0 is run 008 on commit aec289d, the last change to any script or constraint. The commit
-that carries its records, runs/signoff.csv and this README is tagged v1.0. Its record (runs, run
-008) gives the tool's lines, the stage times, the figures against runs 006 and 007, the worst paths
-and the view list, and the integration notes give the outline, pins, clock insertion delays, port
-budgets and figures, scan chains, supply and hold margin for the chip top.
+`make eco1-views` writes every view of the release 1.1 database into build/eco1/views, and
+`make views` those of release 1.0 into build/route/views. `make signoff` runs both: the GDS with
+the register files as empty cells, the LEF abstract (pins on M4 in bit order, every layer
+obstructed over the keep-out, VDD and VSS on M9), the netlist without filler and tap cells, SPEF
+and a Liberty timing model for the slow, typical and fast corners, a standalone SDC for each mode
+and corner, the slice sites, the scan chain order, the port figures of the models, and a manifest
+with sizes and sha256 sums. Each SDC is read back alone and the LEF is checked against the
+floorplan, both also on a bad input. The standalone SDCs count the port budgets from sign-off's
+reference register, and reproduce sign-off's port slack within 0.05 ps except shift output setup
+(integration notes, Views). Only the release 1.0 LEF is committed, under views/.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file; top fec_rx |
+| rtl/ | SystemVerilog of release 1.0, one module per file; top fec_rx (locked) |
+| eco/ | the release 1.1 patch of RTL, model and bench, and the logic that the ECO adds |
 | models/ | our own simulation models of the fakeregfile macros |
 | model/ | the Python reference model and the case generator |
-| tests/cases/ | generated bench cases and the bad inputs of our own checks |
+| tests/ | unit benches of our own checks; tests/cases holds the bench cases and bad inputs |
 | tb/ | the self-checking testbench |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | synthesis settings and our own OpenROAD stages |
+| flow/ | synthesis settings, our own OpenROAD stages and the ECO stage |
 | scripts/ | our own checks, reports and CI steps |
-| signoff/ | sign-off configuration, the specification's limits and open items |
+| signoff/ | sign-off configurations of both releases, the specification's limits and open items |
+| views/ | the committed release 1.0 LEF abstract |
 | doc/ | specification, interface, verification, design review, integration notes |
 | runs/ | the run table and the records of runs that decided something |
 
 ## Make targets
 
 `make place` runs synthesis and our placement stages (8 threads). `make final gds` runs the clock
-tree, global and detailed routing, the ECO stage and finishing (12 threads), and `make views` the
-hand-off views. `make signoff` does all of that from a clean checkout, then the sign-off command and
-our own checks: the views' LEF and SDC checks on bad inputs, slice sites, floorplan and keep-out,
-SLVT share, four-state reset simulation on both netlists, and scan flush through all 16 chains on
-the final database, each check also on a bad input where it has one. It ends with the hold-buffer
-and clock-group reports and the picture. `SIGNOFF_ARGS=--record make signoff` renews
-runs/signoff.csv. A stage reruns only when the content of one of its inputs changed. Run 008 took
-106 minutes (placement 19, tree to views 67, sign-off command 14, our own checks and reports 7) from an empty build folder.
+tree, global and detailed routing, the hold and clock ECO stage and finishing (12 threads), and
+`make views` the hand-off views. `make eco1 eco1-gds eco1-views` runs the release 1.1 ECO on that
+database (12 threads) and its views, `make eco1-synth eco1-synth-netlist` the synthesis of the
+patched RTL and the ECO level's files.synth, and `make check-saturation check-saturation-test` the
+saturation test. `make signoff` does all of that from a clean checkout, runs the sign-off command
+on both levels, and our own checks on both databases: slice sites, floorplan and keep-out, SLVT
+share, four-state reset simulation on both netlists, scan flush through all 16 chains, the
+saturation test and the views' checks, each also on a bad input where it has one. It ends with the
+hold-buffer and clock-group reports and the picture. `SIGNOFF_ARGS=--record make signoff` renews
+runs/signoff.csv. A stage reruns only when the content of one of its inputs changed. On this
+machine (15 cores) run 009 took 139 minutes from an empty build folder: release 1.0 to its
+views 86, the ECO with its views 32 (with release 1.0's sign-off beside it), release 1.1's sign-off
+12, and our own checks and reports 9. Another machine may take half as long again.
 
 Other targets: `make cases`, `make bench`, `make synth`, `make picture PICTURE_DB=...`,
 `make report-hold-buffers`, `make report-clock-groups`, `make check-views-test`.
@@ -130,7 +195,8 @@ Other targets: `make cases`, `make bench`, `make synth`, `make picture PICTURE_D
 
 The machine's ASAP7 kit and OpenROAD-flow-scripts, Yosys with read_slang, OpenROAD, Verilator,
 Icarus Verilog, tclsh, KLayout's Python module and the `signoff` command, which is the project's
-sign-off. Only `SIGNOFF PASS` from `signoff run signoff/fec_rx.toml` counts as signed off.
+sign-off. Only `SIGNOFF PASS` from `signoff run signoff/fec_rx.toml` and `signoff run
+signoff/fec_rx_eco1.toml` counts as signed off.
 
 ## Test command
 
@@ -139,7 +205,9 @@ make ci
 ```
 
 It runs the model self-test, checks that the committed cases match their generator, runs
-`signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants`, takes the flow through
-placement (global placement without timing drive, to keep CI short), runs `signoff run --early` on the
-placed database, and runs our own floorplan, cell, reset and scan checks, each also on a bad input
-that must fail.
+`signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants`, the ECO level's lock,
+design and bench checks on the patched copy, the patched model's self-test and the saturation test
+(also on its bad inputs), takes the flow through placement (global placement without timing drive,
+to keep CI short) with the ECO level's synthesis beside it, runs `signoff run --early` on the ECO
+level's synthesized netlist and on the placed database, and runs our own floorplan, cell, reset and
+scan checks, each also on a bad input that must fail. On a clean clone it took 17 min 32 s.
