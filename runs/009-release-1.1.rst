@@ -2,9 +2,9 @@
 ===============================================
 
 Run 009 is the release 1.1 run. It is one ``make signoff`` from an empty build folder on a clean
-clone of commit cf24990, with ``SIGNOFF_ARGS=--record`` and ``RUN_NAME=009``, after the last change
-to any script. It rebuilt release 1.0 from the locked RTL with the release 1.0 scripts, signed it
-off, applied the release 1.1 ECO to a copy of its routed database and signed that off.
+clone of commit cf24990, with ``SIGNOFF_ARGS=--record`` and ``RUN_NAME=009``. Only the make target of one own
+check changed after it (see Tool lines). It rebuilt release 1.0 from the locked RTL with the
+release 1.0 stages, whose scripts changed since run 008 in comments only, signed it off, applied the release 1.1 ECO to a copy of its routed database and signed that off.
 
 The change
 ----------
@@ -16,7 +16,7 @@ would carry past 2^32 - 1 while it adds: q[31:4] all ones and q[3:0] plus the in
 16, from the register outputs in parallel, gated by the counter's own reset-or-clear net and by
 access low (eco/counter_force.v, mapped by yosys to LVT cells). The stage finds the registers and
 the six reset-or-clear nets by query. Each of those nets is the input that the last gates ahead of
-a counter's 32 D pins share, an OA21 with the reset register.
+a counter's 32 D pins share, the output of an OA21 that the reset register also feeds.
 
 Tool lines
 ----------
@@ -62,7 +62,7 @@ of run 008 rather than with this run's rows, which are equal for release 1.0.
 The ECO stage
 -------------
 
-From build/eco1/log/eco1.log::
+From build/eco1/log/eco1.log (the netlist path shortened to the checkout)::
 
     slack before the ECO (release 1.0 parasitics): setup at SS 34.9 ps (counters 145.7), hold at FF 13.1 ps (counters 30.7)
     counter 0: reset-or-clear net _032054_ from _082144_ (OA21x2_ASAP7_75t_L), shared by 32 of 32 D gates
@@ -78,8 +78,8 @@ From build/eco1/log/eco1.log::
     ECO nets rerouted: 800
     fillers restored in place: 260671 of 262165, new fillers around the new cells: 458
 
-The counters' figures are the worst of the 192 counter D pins. The estimate after repair replaces
-every net's extracted parasitics with placement estimates, which is why it reads 13.7 ps. The
+The counters' figures are the worst of the 192 counter D pins. The figures after repair come
+from placement estimates for every net, which read lower than the extraction. The
 extracted figures after routing are the stage's own extraction, and sign-off's agree with them.
 One round was enough: no counter endpoint was under the 15 ps hold margin or the setup target
 after extraction.
@@ -96,15 +96,16 @@ INVx1                         19
 other AND, AO, AOI, OA, OAI,  39
 NAND and NOR gates
 BUFx3 (SLVT), BUFx4f          5
-OA21x2 (SLVT), a clone        1
+OA21x2, a clone               1
 total                         371
 ============================= ======
 
 The 365 cells of the patch are those of eco/counter_force.v as yosys mapped it. The repair
-buffered the six forcing nets, each of which drives 32 ORs, and cloned one gate; it sized no
-cell of release 1.0, since every one of them was held. The stage removed the wires of the 429 release 1.0
-nets that gained or lost a pin, and routed them and the new nets, 800 nets on the new cells in all.
-Sign-off counts 931 rerouted nets, the rest being neighbours that the router moved. Static drop stayed at 0.86% on VDD and 0.97% on VSS, and power at 73.8 mW.
+buffered the two new nets that broke the slew limit (5 buffers), cloned one OA21 and swapped one
+to SLVT. It sized no cell of release 1.0, since every one of them was held. The stage removed the
+wires of the 429 release 1.0 nets that gained or lost a pin, and routed them and the new nets, 800
+nets on the new cells in all. Sign-off counts 931 rerouted nets, the rest being neighbours that the
+router moved. Static drop stayed at 0.86% on VDD and 0.97% on VSS, and power at 73.8 mW.
 
 Frozen figures
 --------------
@@ -190,7 +191,7 @@ changed the stage:
 - The first detailed route stopped in its third pass with DRT-1231 on the scan input of a window
   register beside a new cell, a pin that the ECO did not touch. New cells now keep a site clear on
   each side while they are legalized, and a stop of that kind unroutes the pin's net and routes
-  again. The next trial routed clean in five passes.
+  again. The next trial routed clean in four passes.
 - filler_placement did not see the fillers that the stage had put back by odb and filled over
   them, and check_placement failed. The stage now fills the sites around the new cells itself.
 - With files.synth a whole synthesis of the patched RTL, sign-off's equivalence left 32 registers
