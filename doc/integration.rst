@@ -12,8 +12,9 @@ Release 1.1
 Release 1.1 changes the function of the six event counters only. They saturate at 2^32 - 1
 instead of wrapping (specification, Counters), so a monitor that reads and clears them once a
 second can no longer take a wrapped count for a small one. The change is a functional ECO on the
-routed release 1.0 database: 365 cells ahead of the counter registers' D pins, placed in free sites
-with every release 1.0 cell held, and only the changed nets routed again. Outline, pins, pin order,
+routed release 1.0 database: 371 cells ahead of the counter registers' D pins (365 of the patch
+and 6 of its repair), placed in free sites with every release 1.0 cell held, and only the changed
+nets routed again. Outline, pins, pin order,
 placement, clock tree and LEF abstract are those of release 1.0, which the sign-off command's
 frozen and rebuilt checks confirm for run 009. Take every view from the release 1.1 run
 (build/eco1/views of ``make signoff``). The LEF equals the committed release 1.0 abstract word

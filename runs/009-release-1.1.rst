@@ -182,6 +182,15 @@ ps worse than in release 1.0. Which rerouted wire cost those 3 ps was not traced
 paths through the new cells follow at +32.0 ps. The ECO's cells and rerouted nets added 2.4% of
 wire length.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of cf24990 with an empty HOME passed its 19 steps in 17 min 32 s,
+while this run placed release 1.0 beside it. The ECO level's synthesis ran beside CI's placement,
+and the step that waits for it took 0 s, so the second synthesis added no time. The ECO level's own
+steps (lock, design and bench, the patched model's self-test, the saturation test and its bad
+inputs, and ``--early`` on the patched synthesis) took 93 s.
+
 Trial on run 008's database
 ---------------------------
 
