@@ -7,7 +7,8 @@ FEC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 # sources
 FEC_RTL ?= $(FEC_ROOT)/rtl/fec_pkg.sv $(filter-out %/fec_pkg.sv,$(sort $(wildcard $(FEC_ROOT)/rtl/*.sv)))
 export VERILOG_FILES = $(FEC_RTL)
-export SDC_FILE      = $(FEC_ROOT)/constraints/fec_rx_func.sdc
+FEC_SDC ?= constraints/fec_rx_func.sdc
+export SDC_FILE      = $(FEC_ROOT)/$(FEC_SDC)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS   = --unroll-limit=100000
 
@@ -25,7 +26,8 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA      ?= 0
-export ABC_CLOCK_PERIOD_IN_PS = 1066.667
+FEC_SYNTH_PERIOD ?= 1066.667
+export ABC_CLOCK_PERIOD_IN_PS = $(FEC_SYNTH_PERIOD)
 
 # flat netlist whose register names keep the RTL's hierarchy (u_window.syn_q[3][16])
 export SYNTH_HIERARCHICAL = 0

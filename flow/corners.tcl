@@ -49,3 +49,38 @@ proc report_corners {title} {
         }
     }
 }
+
+# Port registers are the first registers behind rx_* and rst_n and the last ahead of tx_*. The
+# port budgets count from the mean clock arrival, so their arrival at SS, midway between early and
+# late as the SDC helper takes it, is held within settings(port_skew_margin) of the mean where a
+# level sets one (its limit is 5% of the period).
+proc report_port_skew {} {
+    global settings
+    set mean [mean_clock_arrival clk slow]
+    set names {}
+    foreach pin [get_fanout -from [get_ports {rx_* rst_n}] -endpoints_only -flat] {
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+    foreach pin [get_fanin -to [get_ports tx_*] -startpoints_only -flat] {
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+    set worst -1
+    set count 0
+    foreach name [lsort -unique $names] {
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {![llength $clock_pin]} { fail "port register $name has no CLK pin" }
+        set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+        if {![dict exists $arrival clk slow]} { fail "port register $name has no clk arrival at slow" }
+        set skew [expr {abs([sta::time_sta_ui [dict get $arrival clk slow]] - $mean)}]
+        incr count
+        if {$skew > $worst} {
+            set worst $skew
+            set worst_name $name
+        }
+    }
+    if {!$count} { fail "no port registers found" }
+    puts [format "port skew: %.1f ps at %s, mean clock arrival %.1f ps, %d port registers" $worst $worst_name $mean $count]
+    if {[info exists settings(port_skew_margin)] && $worst > $settings(port_skew_margin)} {
+        fail [format "port skew %.1f ps is over the working margin of %.1f ps" $worst $settings(port_skew_margin)]
+    }
+}

@@ -206,6 +206,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 puts "mean clock arrival: [format %.1f [mean_clock_arrival clk slow]] ps slow, [format %.1f [mean_clock_arrival clk fast]] ps fast"
 report_corners tree
+report_port_skew
 
 # repair at both corners: setup at SS, hold at FF with margin
 set_max_fanout $settings(max_fanout) [current_design]
@@ -217,6 +218,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_corners repaired
+report_port_skew
+report_vt_share repaired
 report_design_area
 report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5

@@ -120,6 +120,7 @@ if {[llength $added]} {
 } else {
     global_route -end_incremental
 }
+report_vt_share eco
 save_stage eco
 
 # The slew session checks the target itself, and a miss fails this stage. In a trial on run 006's

@@ -36,6 +36,8 @@ foreach corner [dict keys $settings(corners)] {
 }
 read_tree_constraints
 report_corners final
+report_port_skew
+report_vt_share final
 report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold

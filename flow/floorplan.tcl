@@ -6,7 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_libraries
 read_verilog $flow_build/synth.v
 link_design fec_rx
-read_constraints $flow_root/constraints/fec_rx_func.sdc
+read_constraints $flow_root/$flow_sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -5,13 +5,21 @@ FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 8
 OPENROAD   ?= openroad
 
+# A level's functional constraints, synthesis period (ps) and settings overlay; the defaults are
+# fec_rx's. The stage scripts read FEC_SDC and FLOW_SETTINGS from the environment.
+FEC_SDC         ?= constraints/fec_rx_func.sdc
+SYNTH_PERIOD_PS ?= 1066.667
+FLOW_SETTINGS   ?=
+export FEC_SDC FLOW_SETTINGS
+
 # synthesis
 ORFS_WORK    = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/fec_rx/base
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FEC_RTL ?= $(FLOW_ROOT)/rtl/fec_pkg.sv $(filter-out %/fec_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-            WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_CORES) FEC_RTL="$(FEC_RTL)" DONT_USE_CELLS="$(ORFS_DONT_USE)"
+            WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_CORES) FEC_RTL="$(FEC_RTL)" DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+            FEC_SYNTH_PERIOD=$(SYNTH_PERIOD_PS)
 
 # Every stage depends on content stamps, not on file times: a stamp is rewritten only when the
 # md5 of its file changes, so a stage re-runs only when one of its inputs really changed.
@@ -28,7 +36,13 @@ flow-force:
 .PHONY: synth
 synth: $(FLOW_BUILD)/synth.v
 
-$(FLOW_BUILD)/synth.v: $(call stamp,$(FEC_RTL) $(FLOW_ROOT)/flow/config.mk)
+$(FLOW_STAMPS)/vars/synth: flow-force
+	@mkdir -p $(dir $@)
+	@echo "SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) FEC_SDC=$(FEC_SDC)" > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(FLOW_BUILD)/synth.v: $(call stamp,$(FEC_RTL) $(FLOW_ROOT)/flow/config.mk) $(FLOW_STAMPS)/vars/synth
 	@mkdir -p $(FLOW_BUILD)/log
 	rm -f $(ORFS_RESULTS)/1_*
 	$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_BUILD)/log/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/log/synth.log; exit 1)
@@ -49,9 +63,9 @@ flow_input_slices    := scan.odb
 flow_input_global    := slices.odb
 flow_input_stitch    := global.odb
 flow_input_placed    := stitch.odb
-flow_files_floorplan := constraints/fec_rx_func.sdc
-flow_files_global    := constraints/fec_rx_func.sdc
-flow_files_placed    := constraints/fec_rx_func.sdc
+flow_files_floorplan := $(FEC_SDC)
+flow_files_global    := $(FEC_SDC)
+flow_files_placed    := $(FEC_SDC)
 
 $(FLOW_STAMPS)/out/%.md5: $(FLOW_BUILD)/% flow-force
 	@mkdir -p $(dir $@)
@@ -59,7 +73,7 @@ $(FLOW_STAMPS)/out/%.md5: $(FLOW_BUILD)/% flow-force
 
 # the settings lines that a stage's script or the shared set-up names, and the CI switch
 flow_settings_of = (grep -oh 'settings([a-z_]*)' $(FLOW_ROOT)/flow/$(1).tcl $(FLOW_ROOT)/flow/setup.tcl | sort -u | \
-    while read -r name; do grep -F "set $$name " $(FLOW_ROOT)/flow/settings.tcl; done; \
+    while read -r name; do grep -hF "set $$name " $(FLOW_ROOT)/flow/settings.tcl $(addprefix $(FLOW_ROOT)/,$(FLOW_SETTINGS)); done; \
     echo "FLOW_GPL_TIMING_DRIVEN=$$FLOW_GPL_TIMING_DRIVEN")
 
 $(FLOW_STAMPS)/settings/%: flow-force

@@ -37,6 +37,8 @@ check_antennas -report_file $flow_build/log/groute_antennas.rpt
 
 estimate_parasitics -global_routing
 report_corners "global route"
+report_port_skew
+report_vt_share "global route"
 report_clock_latency
 report_design_area
 report_checks -path_delay max -scenes slow -format end -group_path_count 5

@@ -13,6 +13,7 @@ repair_timing -setup -setup_margin $settings(setup_margin) -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_vt_share placed
 
 # reports
 estimate_parasitics -placement

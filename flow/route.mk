@@ -16,7 +16,7 @@ $(ROUTE_STAMPS)/%.md5: $(FLOW_ROOT)/% flow-force
 
 route_settings_of = (grep -oh 'settings([a-z_]*)' $(FLOW_ROOT)/flow/$(1).tcl $(FLOW_ROOT)/flow/setup.tcl \
     $(FLOW_ROOT)/flow/corners.tcl | sort -u | \
-    while read -r name; do grep -F "set $$name " $(FLOW_ROOT)/flow/settings.tcl; done)
+    while read -r name; do grep -hF "set $$name " $(FLOW_ROOT)/flow/settings.tcl $(addprefix $(FLOW_ROOT)/,$(FLOW_SETTINGS)); done)
 
 $(ROUTE_STAMPS)/settings/%: flow-force
 	@mkdir -p $(dir $@)
@@ -36,10 +36,10 @@ route_output_groute := groute.odb
 route_output_route  := route.odb
 route_output_eco    := eco.odb
 route_output_finish := 6_final.odb
-route_files_cts    := constraints/fec_rx_func.sdc
-route_files_groute := constraints/fec_rx_func.sdc
-route_files_eco    := constraints/fec_rx_func.sdc
-route_files_finish := constraints/fec_rx_func.sdc
+route_files_cts    := $(FEC_SDC)
+route_files_groute := $(FEC_SDC)
+route_files_eco    := $(FEC_SDC)
+route_files_finish := $(FEC_SDC)
 
 define route_stage
 $(ROUTE_BUILD)/$(route_output_$(1)): $(call route_stamp,flow/$(1).tcl flow/setup.tcl flow/corners.tcl $(route_files_$(1))) \

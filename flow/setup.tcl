@@ -7,6 +7,15 @@ if {[info exists ::env(FLOW_BUILD)]} {
     set flow_build $flow_root/build/flow
 }
 source $flow_root/flow/settings.tcl
+
+# level: settings overlay and functional constraints, fec_rx's by default
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $flow_root/$::env(FLOW_SETTINGS)
+}
+set flow_sdc constraints/fec_rx_func.sdc
+if {[info exists ::env(FEC_SDC)] && $::env(FEC_SDC) ne ""} {
+    set flow_sdc $::env(FEC_SDC)
+}
 set_thread_count $settings(threads)
 
 # libraries
@@ -71,8 +80,8 @@ proc read_constraints {file} {
 # Flow view of the constraints: scan_en is constant in functional sign-off and has 10 ns in shift,
 # so its setup paths at the functional period are left unrepaired; its hold paths stay timed.
 proc read_flow_constraints {} {
-    global flow_root settings
-    read_constraints $flow_root/constraints/fec_rx_func.sdc
+    global flow_root flow_sdc settings
+    read_constraints $flow_root/$flow_sdc
     set_false_path -setup -from [get_ports scan_en]
     set_parasitics
     set_routing_layers -signal M2-[lindex $settings(signal_layers) 1] -clock [join $settings(clock_layers) -]
@@ -108,6 +117,26 @@ proc check_constraints {} {
         fail "check_setup found unclocked registers, unconstrained endpoints or loops (see $report)"
     }
     if {$open_inputs} { puts "check_setup: $open_inputs scan inputs wait for stitching" }
+}
+
+# SLVT share of the standard cells. Repair may swap failing paths to SLVT, and a level that
+# plans a budget (settings(slvt_budget), a fraction of the cells) stops the stage above it.
+proc report_vt_share {title} {
+    global settings
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+        if {[string match TAPCELL* [$master getName]]} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+    set share [expr {$cells ? double($slvt) / $cells : 0}]
+    puts [format "SLVT %s: %d of %d cells, %.1f%%" $title $slvt $cells [expr {100 * $share}]]
+    if {[info exists settings(slvt_budget)] && $share > $settings(slvt_budget)} {
+        fail [format "SLVT share %.1f%% is over the budget of %.1f%%" [expr {100 * $share}] [expr {100 * $settings(slvt_budget)}]]
+    }
 }
 
 proc set_parasitics {} {

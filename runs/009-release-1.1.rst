@@ -177,10 +177,42 @@ SLVT share                          4.4%          4.4%          4.4%
 slice registers at their sites      1,005         1,005         1,005
 =================================== ============= ============= =============
 
-The worst setup path of release 1.1 is still decoder 3's first stage after the schedule select, 3.0
-ps worse than in release 1.0. Which rerouted wire cost those 3 ps was not traced. The counter
-paths through the new cells follow at +32.0 ps. The ECO's cells and rerouted nets added 2.4% of
-wire length.
+The worst setup path of release 1.1 is still decoder 3's first stage after the schedule select
+(``u_control.schedule[23]`` to ``stage1_inverse_cube[6]`` of decoder 3), 3.0 ps worse than in
+release 1.0. The counter paths through the new cells follow at +32.0 ps. The ECO's cells and
+rerouted nets added 2.4% of wire length.
+
+Setup lost in the ECO
+---------------------
+
+The 3.0 ps were traced after the release, on run 009's two databases, by timing the same path in
+OpenSTA with each database's sign-off SPEF at SS and the functional constraints. Our slack was
+34.91 and 31.92 ps, within 0.1 ps of the sign-off reports. None of the path's 17 data nets was
+rerouted or gained a sink, and their routed shapes are identical. The loss is coupling capacitance
+from wires that the ECO added or rerouted beside two of its nets. The QN net of ``schedule[23]``
+gained 0.23 fF, mostly from the QN net of ``counter_q[1]``, which gained three ECO sinks and was
+rerouted from 8.5 to 17.7 um alongside it. The net from the AND4 ahead of the path's repair buffer
+gained 0.14 fF, mostly from the new net ``eco1_011``. The larger loads slow each driver and the
+slew into the next stage. The clock tree gave 0.37 ps, through coupling on the control gate's tree.
+
+=================================================== ========= ========= ========
+stage (SS)                                          1.0 (ps)  1.1 (ps)  change
+=================================================== ========= ========= ========
+launch clock at ``schedule[23]``                    321.31    321.56    +0.25
+``schedule[23]`` QN, SDFHx1, 13.19 to 13.42 fF      123.81    124.72    +0.91
+NAND3x1, slower input slew                          73.19     73.80     +0.61
+OR3x1                                               84.56     84.78     +0.21
+AND4x1, 7.16 to 7.30 fF                             58.07     58.65     +0.58
+wire and BUFx2 after it                             64.53     64.79     +0.26
+other stages, capture clock and pessimism credit                        +0.17
+slack                                               +34.91    +31.92    -2.99
+=================================================== ========= ========= ========
+
+The split by net was confirmed by copying the ECO's parasitics of chosen nets into the release 1.0
+SPEF and timing the release netlist again. The schedule register's QN net alone cost 1.49 ps, the
+AND4 net 0.84 ps, the 18 clock nets 0.37 ps, and all 35 nets of both paths 2.98 ps. Only this path
+and SS setup were examined. OpenSTA takes coupling capacitance to ground, so crosstalk delay is not
+in these figures or in sign-off's.
 
 CI
 --

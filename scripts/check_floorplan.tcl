@@ -27,7 +27,10 @@ foreach name {FLOORPLAN_DB} {
 }
 set settings_file [expr {[info exists ::env(FLOORPLAN_SETTINGS)] ? $::env(FLOORPLAN_SETTINGS) : "$root/flow/settings.tcl"}]
 set stitched [expr {[info exists ::env(FLOORPLAN_STITCHED)] && $::env(FLOORPLAN_STITCHED)}]
-if {[catch {source $settings_file} message] || [catch {read_db $::env(FLOORPLAN_DB)} message]} {
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    lappend settings_file $root/$::env(FLOW_SETTINGS)
+}
+if {[catch {foreach file $settings_file { source $file }} message] || [catch {read_db $::env(FLOORPLAN_DB)} message]} {
     puts "FAIL: $message"
     exit 1
 }
