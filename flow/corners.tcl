@@ -54,32 +54,42 @@ proc report_corners {title} {
 # port budgets count from the mean clock arrival, so their arrival at SS, midway between early and
 # late as the SDC helper takes it, is held within settings(port_skew_margin) of the mean where a
 # level sets one (its limit is 5% of the period).
-proc report_port_skew {} {
-    global settings
+proc port_register_offsets {} {
     set mean [mean_clock_arrival clk slow]
-    set names {}
+    set cells {}
     foreach pin [get_fanout -from [get_ports {rx_* rst_n}] -endpoints_only -flat] {
-        lappend names [get_full_name [get_cells -of_objects $pin]]
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] $cell
     }
     foreach pin [get_fanin -to [get_ports tx_*] -startpoints_only -flat] {
-        lappend names [get_full_name [get_cells -of_objects $pin]]
+        set cell [get_cells -of_objects $pin]
+        dict set cells [get_full_name $cell] $cell
     }
-    set worst -1
-    set count 0
-    foreach name [lsort -unique $names] {
-        set clock_pin [get_pins -quiet $name/CLK]
-        if {![llength $clock_pin]} { fail "port register $name has no CLK pin" }
+    if {![dict size $cells]} { fail "no port registers found" }
+    set offsets {}
+    foreach name [lsort [dict keys $cells]] {
+        set inst [sta::sta_to_db_inst [dict get $cells $name]]
+        set clock_pin [sta::find_pin $name/CLK]
+        if {$clock_pin eq "NULL" || $clock_pin eq ""} { fail "port register $name has no CLK pin" }
         set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
         if {![dict exists $arrival clk slow]} { fail "port register $name has no clk arrival at slow" }
-        set skew [expr {abs([sta::time_sta_ui [dict get $arrival clk slow]] - $mean)}]
-        incr count
-        if {$skew > $worst} {
-            set worst $skew
-            set worst_name $name
+        lappend offsets [list $inst [expr {[sta::time_sta_ui [dict get $arrival clk slow]] - $mean}]]
+    }
+    return [list $mean $offsets]
+}
+
+proc report_port_skew {} {
+    global settings
+    lassign [port_register_offsets] mean offsets
+    set worst -1
+    foreach entry $offsets {
+        lassign $entry inst offset
+        if {abs($offset) > $worst} {
+            set worst [expr {abs($offset)}]
+            set worst_name [$inst getName]
         }
     }
-    if {!$count} { fail "no port registers found" }
-    puts [format "port skew: %.1f ps at %s, mean clock arrival %.1f ps, %d port registers" $worst $worst_name $mean $count]
+    puts [format "port skew: %.1f ps at %s, mean clock arrival %.1f ps, %d port registers" $worst $worst_name $mean [llength $offsets]]
     if {[info exists settings(port_skew_margin)] && $worst > $settings(port_skew_margin)} {
         fail [format "port skew %.1f ps is over the working margin of %.1f ps" $worst $settings(port_skew_margin)]
     }

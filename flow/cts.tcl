@@ -206,6 +206,36 @@ report_clock_skew -setup
 report_clock_skew -hold
 puts "mean clock arrival: [format %.1f [mean_clock_arrival clk slow]] ps slow, [format %.1f [mean_clock_arrival clk fast]] ps fast"
 report_corners tree
+
+# A port register clocked early on a short branch of the tree gets clock buffers of its own, one
+# a round, until it lies within the first of settings(port_clock_delay) of the mean arrival. Its
+# paths start later and the top sees a port skew that small tree changes no longer move.
+if {[info exists settings(port_clock_delay)]} {
+    lassign $settings(port_clock_delay) limit buffer rounds
+    set delayed 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set early {}
+        foreach entry [lindex [port_register_offsets] 1] {
+            lassign $entry inst offset
+            if {$offset < -$limit} { lappend early $inst }
+        }
+        if {![llength $early]} break
+        foreach inst $early {
+            set clock [[$inst findITerm CLK] getNet]
+            lassign [$inst getLocation] x y
+            set name [string map {. _ \\ {} [ _ ] _ $ _} [$inst getName]]_port_clock$round
+            insert_buffer -buffer_cell $buffer -net [$clock getName] -load_pins [list [$inst getName]/CLK] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+            puts "port clock delay, round $round: [$inst getName]"
+            incr delayed
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        read_tree_constraints
+        estimate_parasitics -placement
+    }
+    puts "port clock delay: $delayed buffers"
+}
 report_port_skew
 
 # repair at both corners: setup at SS, hold at FF with margin

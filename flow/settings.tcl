@@ -30,6 +30,9 @@ set settings(delay_pin_side) east
 set settings(macro_halo) 1.08
 set settings(macro_pin_channel) 4.32
 
+# power grid: width of the M8 straps, which carry no signals (um)
+set settings(pdn_m8_width) 1.0
+
 # Bit slices: register patterns, matched against instance names without escapes. A register that
 # drives a module's output port directly is named after the port in the flat netlist, hence the
 # second name (u_syndrome.row_q drives pair_row, u_egress.data_q drives tx_data).

@@ -49,15 +49,22 @@ step eco1-model-test python3 build/eco1/src/model/test_model.py
 step saturation make check-saturation
 step saturation-fails-on-bad-input make check-saturation-test
 
-# Flow through placement in its own build folder, with the ECO level's synthesis beside it.
-# Timing-driven global placement took 12 minutes in run 008, so CI places without it and leaves
-# timing to the repair at placement.
+# release 1.2: the speed grade's design file and bench
+step fec_rx_1000-function bash -c 'make fec_rx_1000-design && signoff_partial fec_rx_1000 build/ci/fec_rx_1000-function.signoff --only lock,design,bench --out build/signoff/fec_rx_1000-function'
+
+# Flow through placement in its own build folder, with the syntheses of the ECO level and of the
+# speed grade beside it. Timing-driven global placement took 12 minutes in run 008, so CI places
+# without it and leaves timing to the repair at placement.
 ci_flow="FLOW_BUILD=$PWD/build/ci/flow FLOW_GPL_TIMING_DRIVEN=0"
 make eco1-synth > build/ci/eco1-synth.log 2>&1 &
 eco1_synth=$!
+make fec_rx_1000-synth > build/ci/fec_rx_1000-synth.log 2>&1 &
+fec_rx_1000_synth=$!
 step place make place $ci_flow
 step eco1-synth wait $eco1_synth
+step fec_rx_1000-synth wait $fec_rx_1000_synth
 step eco1-early signoff_partial fec_rx_eco1 build/ci/eco1-early.signoff --early build/eco1/synth/synth.v --out build/signoff/eco1-early
+step fec_rx_1000-early signoff_partial fec_rx_1000 build/ci/fec_rx_1000-early.signoff --early build/fec_rx_1000/flow/synth.v --out build/signoff/fec_rx_1000-early
 step early signoff_partial fec_rx build/ci/early.signoff --early build/ci/flow/placed.odb --out build/signoff/early
 step floorplan make check-floorplan $ci_flow
 step floorplan-fails-on-bad-input make check-floorplan-test $ci_flow
