@@ -4,7 +4,8 @@ Design review
 The plan's review findings R1 to R9 were given with the plan, before design work, and a second set
 of findings on the plan and the requirements added the cases S1 to S3. The plan of release 1.1,
 saturating counters as a functional ECO on the release 1.0 database, was reviewed the same way
-and gave E1 to E5. Each row gives the failing
+and gave E1 to E5, and the plan of release 1.2, the 1000 MHz speed grade fec_rx_1000, gave G1 to
+G5. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``+test`` case in tests/cases, and placement runs by their record in runs/.
 
@@ -135,3 +136,48 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - minor
      - CI runs the ECO level's synthesis beside the flow to placement.
      - CI time in the run 009 record
+   * - G1
+     - Port register skew has 4.6 ps of room at 1.0 ns (45.4 ps in release 1.0 against 50), and
+       delaying the decoders' first stages to borrow time lifts the mean arrival. Small tree
+       changes moved it between 42.0 and 53.4 ps in runs 006 to 008.
+     - serious
+     - The tree stage reports port skew as sign-off measures it (45.4 ps on run 009's release 1.0
+       database, equal to sign-off) and stops the speed grade above a 45 ps working margin. A port
+       register earlier than the mean by more than 30 ps gets a clock buffer of its own. No skew
+       scheduling was needed, since repair closed the speed grade without it.
+     - run 010: the stage stopped at 45.9 ps on the reset register, and with its own BUFx2 the
+       reset register came to 19.6 ps at the tree stage; port skew of the speed grade's sign-off
+   * - G2
+     - Synthesis judged against the 100,000-cell ceiling hides that the outline is fixed, so a
+       1.0 ns netlist with 10% more cell area fails the floorplan check's 50% band.
+     - serious
+     - Synthesis is judged by starting utilization and by area against release 1.0. At 1.0 ns
+       the synthesis script maps to the same netlist as at 1066.667 ps, so the speed grade keeps
+       release 1.1's mapping and closes by repair and Vt.
+     - floorplan check on the speed grade's placement (starting utilization 0.499), netlist
+       comparison and areas in run 010
+   * - G3
+     - At 1000 MHz power rises to about 78.7 mW and the VSS drop to about 1.04%, over the 1.0% that
+       the integration notes leave the block.
+     - serious
+     - The speed grade's M8 straps are 1.7 um wide instead of 1.0 (M8 carries no signals), and
+       its configuration has a goal of at most 1.0% on ir_drop_pct.
+     - sign-off's ir check on release 1.1's database at the speed grade's limits read 0.92% VDD and
+       1.04% VSS, and 0.77% and 0.84% with the wider straps (run 010); the goal in the speed
+       grade's sign-off
+   * - G4
+     - The release 1.0 scripts name the functional SDC and the synthesis period by value, so a
+       second level would need a copied flow.
+     - serious
+     - FEC_SDC, SYNTH_PERIOD_PS, FLOW_SETTINGS and the build folders are make variables whose
+       defaults are release 1.0's, and the speed grade's settings file overlays flow/settings.tcl.
+       make fec_rx_1000-TARGET runs any target on the speed grade.
+     - release 1.0 rebuilt with the variable flow: synthesis (without its source paths), every
+       database to placement and the tree and global-route databases byte-equal to run 009's
+       (run 010); the release run compares the final netlist and DEF with run 008's
+   * - G5
+     - Three levels in one run take about four hours, and longer on a slower machine.
+     - serious
+     - The stage times, threads and peak memory of the speed grade's trial are measured, and
+       make signoff runs the levels in phases whose threads add up to 15 at most.
+     - stage times and peak memory in run 010; the release run's time
