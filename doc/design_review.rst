@@ -152,8 +152,8 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
        1.0 ns netlist with 10% more cell area fails the floorplan check's 50% band.
      - serious
      - Synthesis is judged by starting utilization and by area against release 1.0. At 1.0 ns
-       the synthesis script maps to the same netlist as at 1066.667 ps, so the speed grade keeps
-       release 1.1's mapping and closes by repair and Vt.
+       the synthesis script maps the patched RTL to the same netlist as at 1066.667 ps, 0.03%
+       over release 1.0's area, so the speed grade closes by repair and Vt.
      - floorplan check on the speed grade's placement (starting utilization 0.499), netlist
        comparison and areas in run 010
    * - G3

@@ -194,3 +194,20 @@ compares the final netlist with the patched RTL itself, and in run 009 proved 4,
 register next states, the counters among them, leaving the same 51 syndrome points as release 1.0
 to 20,000 random cycles.
 
+
+Release 1.2: the speed grade
+----------------------------
+
+fec_rx_1000 has the function of release 1.1. Its design file (``make fec_rx_1000-design``) names
+the patched RTL and model in its own copy under build/fec_rx_1000/src, and the bench and the twelve
+cases at the root, which are locked and equal to release 1.0's. No case reaches a counter's
+saturation, so the root bench serves the patched RTL unchanged, and the speed grade keeps release
+1.1's one coverage exclusion with its reason. The saturation test and the patched model's
+self-test run on the speed grade's own copy in ``make signoff``, and CI runs the speed grade's lock,
+design and bench checks and ``--early`` on its synthesized netlist.
+
+The bench runs at the design file's period of 1.0 ns. Its lock, design and bench checks passed on
+the speed grade in run 010, with one row per cycle and a row latency of 42 cycles.
+
+The speed grade's files.synth is its own whole synthesis, so the equivalence compares netlists of
+one mapping, unlike the ECO level's.

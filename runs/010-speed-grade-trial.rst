@@ -1,0 +1,118 @@
+010: speed grade trial
+======================
+
+Run 010 is the first build of fec_rx_1000, the release 1.1 function at 1000 MHz on the fec_rx
+outline and pins. It took the plan's levers in order and judged each at placement and global
+route. Its first pass ran the flow of commit 4ff1747, the release 1.0 flow with the SDC, the
+synthesis period and the build folder as variables. The second pass ran commit 1598835, which adds
+the wider M8 straps and the port-register clock buffers, from the power grid on to sign-off. Both
+ran in the speed grade's own build folder (``make fec_rx_1000-TARGET``), on 7 threads to placement
+and 8 after it.
+
+Synthesis at 1.0 ns
+-------------------
+
+Synthesis of the patched RTL at 1000 ps gave the same netlist as run 009's synthesis of the same
+RTL at 1066.667 ps (make eco1-synth). Apart from the source paths in its attributes, the two files
+are equal. The flow's ABC script maps for delay without reading the period, which only sets the
+-D of its call, so the first lever changes nothing. Against release 1.0's synthesis the patched RTL
+maps differently, as run 009 found for the syndrome XOR trees, and with more SLVT (19.7% of cells
+against 13.5%), for 0.03% more area.
+
+====================================== ============ ============
+figure                                 release 1.0  fec_rx_1000
+====================================== ============ ============
+synthesized cells                      55,422       55,536
+cell area, macros included (um2)       7,900.2      7,902.9
+SLVT share at the floorplan            13.5%        19.7%
+starting utilization (floorplan check) 0.499        0.499
+====================================== ============ ============
+
+By unit, the registers and the other cells named after their unit have the same count and area
+in both netlists. The 114 cells and 2.7 um2 more lie among the unnamed gates, which the netlist
+does not assign to a unit.
+
+Repair with SLVT
+----------------
+
+The flow's repair swaps cells to SLVT only on the paths that it repairs. The speed grade plans 15%
+of cells at most (settings(slvt_budget) in flow/fec_rx_1000.tcl), and every stage from placement
+on reports the share and stops above it. The timing-driven global placement swaps cells back to
+LVT wherever slack allows, from 13.5% to 4.7% in release 1.0 and from 19.7% to 11.3% at 1.0 ns.
+
+First pass, release 1.0's grid, worst slack at SS in ps (placement with ideal clocks):
+
+======================= ============= ============= ================================
+stage                   release 1.0   fec_rx_1000   worst endpoint at 1.0 ns
+                        at 1066.7 ps  at 1000 ps
+======================= ============= ============= ================================
+placement               +126.5        +77.0         window near_update_q[24]
+tree, before repair     +96.0         +43.6
+tree, repaired          +12.7         +15.7         control schedule[14]
+global route, before    -36.5         -22.5
+global route, repaired  +15.0         +10.1         window near_update_q[18]
+SLVT after global route 4.4% (final)  10.7%
+======================= ============= ============= ================================
+
+At 1.0 ns the repair reached the flow's 10 ps margin at global route with no overflow, and SLVT
+stayed at 10.7%, under the 15% budget. The worst paths are no longer decoder 3's first stage but
+the window's near-update logic and the paths into the schedule registers. Placement of the
+decoders' first stages (lever 3) and skew at decoder stage 1 (lever 4) were therefore not tried.
+
+Drop and the wider M8 straps
+----------------------------
+
+The sign-off command's ir check, run alone on release 1.1's routed database (run 009) under the
+speed grade's limits, read 0.92% on VDD and 1.04% on VSS, as the plan expected. Its worst points
+are the west register files. The trial replaced that database's grid in a scratch OpenROAD
+session and ran the same check on each copy:
+
+============================================== ======= =======
+grid                                           VDD     VSS
+============================================== ======= =======
+release 1.0 grid, rebuilt                      0.92%   1.04%
+M8 straps 1.7 um wide, 1.0 um apart            0.77%   0.84%
+============================================== ======= =======
+
+M8 carries only supply, so the wider straps cost no signal track, and its rules allow 1.7 um at
+1.0 um spacing. A copy with M8 straps added to the register files' own grid split the supply
+into pieces and was dropped. The speed grade takes the wider straps (settings(pdn_m8_width)).
+The LEF abstract shows only the M9 pins, so it does not change.
+
+Port skew at the tree stage
+---------------------------
+
+The tree stage now reports port skew as sign-off measures it: the port registers' arrival at SS,
+midway between early and late, against the mean. On run 009's release 1.0 database it read 45.4
+ps at the reset register, equal to sign-off. The speed grade stops the stage above a working
+margin of 45 ps.
+
+In the first pass the port skew was 15.0 ps at the tree and 20.3 ps at global route. The wider
+straps changed global placement slightly (+61.9 ps at placement), and the second pass stopped at
+the tree stage::
+
+    port skew: 45.9 ps at rst$_DFF_P_, mean clock arrival 318.5 ps, 244 port registers
+    FLOW-ERROR: port skew 45.9 ps is over the working margin of 45.0 ps
+
+The reset register sat on a short branch near the clock root, as in release 1.0. A port register
+earlier than the mean by more than 30 ps now gets a clock buffer of its own (settings
+(port_clock_delay)). One BUFx2 brought the reset register to 19.6 ps at the tree stage and 27.4
+ps at global route::
+
+    port clock delay, round 1: rst$_DFF_P_
+    port skew: 19.6 ps at rst$_DFF_P_, mean clock arrival 318.2 ps, 244 port registers
+
+Second pass
+-----------
+
+================================ ========= ======== ========= ========= =========
+stage                            threads   time     SS setup  FF hold   SLVT
+================================ ========= ======== ========= ========= =========
+synthesis                        7         228 s    -         -         19.7%
+floorplan to placement           7         717 s    +61.9     -         11.3%
+tree, repaired                   8         170 s    +14.9     +14.9     10.7%
+global route, repaired           8         243 s    +12.0     +15.0     10.7%
+================================ ========= ======== ========= ========= =========
+
+Global route ended with no overflow. The worst setup endpoints at global route were
+u_control.schedule[3] (+12.0 ps) and the window's near_update_q[29] (+12.2 ps).

@@ -65,6 +65,36 @@ outline at 160.758 x 115.020 um.
 Verification (model, cases, bench, coverage, mutants and the saturation test) is described in the
 verification document (fec_rx verification), and what the chip top needs in the integration notes.
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds a second part, fec_rx_1000: the release 1.1 function closed at 1000 MHz on the
+fec_rx outline, keep-out, macro sites, pins, pin order and slice sites, so that the chip top can
+drop it into the same site. It is not released yet: its release run, which builds all three levels
+in one `make signoff` from an empty build folder, has not been made. Until then
+`signoff run signoff/fec_rx_1000.toml` is not signed off.
+
+The speed grade runs through the fec_rx flow, not a copy of it:
+
+- constraints/fec_rx_1000_func.sdc is the functional SDC at 1000 ps, with the same uncertainties,
+  derates and port budgets. The shift SDC is shared.
+- flow/fec_rx_1000.tcl lays its settings over flow/settings.tcl: its thread counts, M8 supply
+  straps 1.7 um wide for the 1.0% drop that the top leaves the block, a planned SLVT budget of 15%
+  of cells, and the port-register checks of the tree stage. Every floorplan setting stays fec_rx's.
+- flow/fec_rx_1000.mk runs any flow or check target on build/fec_rx_1000 with the SDC, the synthesis
+  period and the settings file as make variables (FEC_SDC, SYNTH_PERIOD_PS, FLOW_SETTINGS), whose
+  defaults are release 1.0's. With the defaults, run 010 rebuilt release 1.0 byte for byte up to
+  global route.
+- `make fec_rx_1000-design` writes the level's design file. It names the patched RTL and model in
+  build/fec_rx_1000/src and the bench and cases at the root.
+- signoff/fec_rx_1000.toml includes the locked signoff/fec_rx_1000.limits.toml, compares the speed
+  grade's LEF with views/release-1.0/fec_rx.lef word for word under `[[rebuilt]]`, and holds the
+  static drop to 1.0% per rail as a goal.
+
+The trial (runs, run 010) found that synthesis at 1.0 ns maps the same netlist as at 937.5 MHz, and
+that the flow's repair closes 1000 MHz at global route with 10.7% SLVT and no other lever. It also
+found the reset register clocked 45.9 ps early at the tree stage, over the 45 ps working margin
+that the tree stage now checks, and gave it a clock buffer of its own.
+
 ## Release 1.1
 
 Release 1.1 is run 009 on commit cf24990. The only script change after it is the make target of
