@@ -94,3 +94,47 @@ proc report_port_skew {} {
         fail [format "port skew %.1f ps is over the working margin of %.1f ps" $worst $settings(port_skew_margin)]
     }
 }
+
+# Bands between settings(abstract_box) and the die edge, in database units. A level that fences its
+# wiring into the box (settings(abstract_fence)) obstructs every routing layer over them from global
+# route to finishing, so that its abstract equals release 1.0's.
+proc fence_bands {block} {
+    global settings
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    lassign [lmap value $settings(abstract_box) {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set bands {}
+    foreach band [list [list [$die xMin] [$die yMin] [$die xMax] $y0] [list [$die xMin] $y1 [$die xMax] [$die yMax]] \
+                      [list [$die xMin] $y0 $x0 $y1] [list $x1 $y0 [$die xMax] $y1]] {
+        lassign $band left bottom right top
+        if {$right > $left && $top > $bottom} { lappend bands $band }
+    }
+    return $bands
+}
+
+proc fence_wiring {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach band [fence_bands $block] {
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] ne "ROUTING"} continue
+            odb::dbObstruction_create $block $layer {*}$band
+            incr count
+        }
+    }
+    puts "abstract fence: $count obstructions"
+}
+
+proc remove_fence {} {
+    set block [ord::get_db_block]
+    set bands [fence_bands $block]
+    set count 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $bands} {
+            odb::dbObstruction_destroy $obstruction
+            incr count
+        }
+    }
+    puts "abstract fence: removed $count obstructions"
+}

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 load_stage_corners eco
 
+if {[info exists settings(abstract_fence)] && $settings(abstract_fence)} { remove_fence }
+
 # Filler only: decap cells placed after routing can break spacing to the wires.
 filler_placement $settings(fill_cells)
 check_placement -verbose

@@ -11,6 +11,8 @@ foreach {layer adjustment} $settings(groute_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+if {[info exists settings(abstract_fence)] && $settings(abstract_fence)} { fence_wiring }
+
 # first route
 pin_access
 global_route -congestion_report_file $flow_build/log/groute_congestion.rpt -verbose

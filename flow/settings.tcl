@@ -17,6 +17,10 @@ set settings(core_margin) 1.08
 set settings(keepout_width) 0.25
 set settings(keepout_height) [expr {1.0 / 3.0}]
 
+# The LEF abstract obstructs every layer over this box (um), which release 1.0's wiring filled down
+# to its lowest wire. A level whose shapes all lie inside it shows the chip top the same abstract.
+set settings(abstract_box) {0 0.715 160.758 115.02}
+
 # pins
 set settings(pin_layer) M4
 set settings(west_pins) {rx_data rx_valid rx_ctrl clk rst_n scan_en scan_in}
