@@ -114,5 +114,82 @@ tree, repaired                   8         170 s    +14.9     +14.9     10.7%
 global route, repaired           8         243 s    +12.0     +15.0     10.7%
 ================================ ========= ======== ========= ========= =========
 
+================================ ========= ======== ========= ========= =========
+stage                            threads   time     SS setup  FF hold   SLVT
+================================ ========= ======== ========= ========= =========
+detailed route                   8         2,620 s  -         -         -
+ECO, extracted before repair     8         1,482 s  +17.8     +9.8      10.7%
+finishing, extracted             8         106 s    +19.8     +9.9      10.7%
+sign-off command                 8 jobs    713 s    +19.8     +9.9      10.7%
+================================ ========= ======== ========= ========= =========
+
 Global route ended with no overflow. The worst setup endpoints at global route were
-u_control.schedule[3] (+12.0 ps) and the window's near_update_q[29] (+12.2 ps).
+u_control.schedule[3] (+12.0 ps) and the window's near_update_q[29] (+12.2 ps). The router went
+16,864, 2,926, 2,342 and on to 0 markers. Detailed route took 19.6 GB at 8 threads and the ECO stage
+21.9 GB, against 21.0 and 23.0 GB at 12 threads in release 1.0. The ECO stage added 60 hold buffers
+for its 15 ps margin at FF, and its rerouting took the worst of them back to 9.9 ps, 5.1 ps, where
+release 1.0 lost 1.9. The worst hold path is a register file's write data (wdata_in[15] of bank 6)
+against the register file's 50 ps hold time.
+
+The sign-off command on this database::
+
+    FAIL  rebuilt      0 of 1 items passed, 0 s
+            fail views/release-1.0/fec_rx.lef: differs from build/fec_rx_1000/route/views/fec_rx.lef
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for fec_rx_1000: run once with --record, and commit it
+    SIGNOFF FAIL fec_rx_1000 (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+Every other check passed: setup +19.8 ps at SS, hold +9.9 ps at FF and +36.9 ps at SS, port skew
+23.5 ps, clock pin slew 36.9 ps at TT, static drop 0.84% (the 1.0% goal passed), power 79.0 mW,
+56,012 cells, equivalence 6 of 6, and the rtl check with the same 51 syndrome points on random
+cycles as release 1.0.
+
+The abstract differed from release 1.0's in the lower edge of every layer's obstruction, 0.517
+against 0.715 um. write_abstract_lef obstructs each layer over the bounding box of all shapes, and
+release 1.0's lowest shape is an M3 wire at 0.715 um, in the margin below the core. The speed
+grade's router had run an M5 wire down to 0.517 um. So the abstract records where the wiring
+happens to go, and the drop-in needs the wiring held inside release 1.0's box:
+
+- the views now write each layer's obstruction as settings(abstract_box), release 1.0's box, and
+  stop on a shape outside it. Release 1.0's LEF, written so from run 009's database, equals the
+  committed one byte for byte, and this pass's database stops the views, as it should::
+
+      FLOW-ERROR: abstract obstruction 0 0.517 160.758 115.02 lies outside the box 0 0.715 160.758 115.02
+
+- the speed grade obstructs every routing layer between the box and the die edge from global
+  route to finishing (settings(abstract_fence)), and finishing removes the obstructions.
+
+The ECO stage of the speed grade also repairs hold to 20 ps (settings(eco_hold_margin)).
+
+Time budget
+-----------
+
+Peak memory and time of each flat flow's heavy stages on this machine (15 cores, 48 GB):
+
+======================== ============= ============= ============= =============
+stage                    release 1.0   release 1.0   speed grade   speed grade
+                         threads, time peak memory   threads, time peak memory
+======================== ============= ============= ============= =============
+synthesis and placement  8, 971 s      1.3 GB        7, 945 s      1.3 GB
+tree and global route    12, 377 s     2.1 GB        8, 413 s      2.2 GB
+detailed route           12, 2,104 s   21.0 GB       8, 2,620 s    19.6 GB
+ECO stage                12, 1,387 s   23.0 GB       8, 1,482 s    21.9 GB
+finishing, GDS, views    12, about 5   2.2 GB        8, about 4    2.2 GB
+                         min                         min
+release 1.1 ECO          12, 1,942 s   23.1 GB       -             -
+sign-off command         3 to 8 jobs   -             8 jobs, 713 s -
+======================== ============= ============= ============= =============
+
+Two detailed routes side by side would take about 41 GB of the 48, and 20 threads of 15, so
+``make signoff`` keeps them apart. It runs in five phases, each within 15 threads:
+
+1. release 1.0's placement (8) beside the speed grade's synthesis and placement (7), with the ECO
+   level's synthesis,
+2. release 1.0's back end and views (12) alone, about 70 minutes,
+3. the release 1.1 ECO with its views (12) beside release 1.0's sign-off (3 jobs), about 35 minutes,
+4. the speed grade's back end and views (8) beside release 1.1's sign-off (4 jobs), our own checks
+   of both and the reports, about 80 minutes,
+5. the speed grade's sign-off (8 jobs) and our own checks on it, about 20 minutes.
+
+From run 009's times and this trial's, that is about 3.7 hours, under the four and a half hours
+for one run.

@@ -193,10 +193,10 @@ reference register, and reproduce sign-off's port slack within 0.05 ps except sh
 | model/ | the Python reference model and the case generator |
 | tests/ | unit benches of our own checks; tests/cases holds the bench cases and bad inputs |
 | tb/ | the self-checking testbench |
-| constraints/ | SDC for the func and shift modes |
-| flow/ | synthesis settings, our own OpenROAD stages and the ECO stage |
+| constraints/ | SDC for the func mode of fec_rx and of fec_rx_1000, and the shared shift mode |
+| flow/ | synthesis settings, our own OpenROAD stages, the ECO stage and the speed grade's settings |
 | scripts/ | our own checks, reports and CI steps |
-| signoff/ | sign-off configurations of both releases, the specification's limits and open items |
+| signoff/ | sign-off configurations of the three levels, the specification's limits and open items |
 | views/ | the committed release 1.0 LEF abstract |
 | doc/ | specification, interface, verification, design review, integration notes |
 | runs/ | the run table and the records of runs that decided something |
@@ -218,6 +218,10 @@ machine (15 cores) run 009 took 139 minutes from an empty build folder: release 
 views 86, the ECO with its views 32 (with release 1.0's sign-off beside it), release 1.1's sign-off
 12, and our own checks and reports 9. Another machine may take half as long again.
 
+`make fec_rx_1000-TARGET` runs any of these flow, view and check targets on the speed grade, in
+build/fec_rx_1000, with its SDC, synthesis period and settings (7 threads to placement, 8 after):
+`make fec_rx_1000-design fec_rx_1000-place fec_rx_1000-gds fec_rx_1000-views`, for example.
+
 Other targets: `make cases`, `make bench`, `make synth`, `make picture PICTURE_DB=...`,
 `make report-hold-buffers`, `make report-clock-groups`, `make check-views-test`.
 
@@ -225,8 +229,8 @@ Other targets: `make cases`, `make bench`, `make synth`, `make picture PICTURE_D
 
 The machine's ASAP7 kit and OpenROAD-flow-scripts, Yosys with read_slang, OpenROAD, Verilator,
 Icarus Verilog, tclsh, KLayout's Python module and the `signoff` command, which is the project's
-sign-off. Only `SIGNOFF PASS` from `signoff run signoff/fec_rx.toml` and `signoff run
-signoff/fec_rx_eco1.toml` counts as signed off.
+sign-off. Only `SIGNOFF PASS` from `signoff run signoff/fec_rx.toml`, `signoff run
+signoff/fec_rx_eco1.toml` and `signoff run signoff/fec_rx_1000.toml` counts as signed off.
 
 ## Test command
 
@@ -237,7 +241,9 @@ make ci
 It runs the model self-test, checks that the committed cases match their generator, runs
 `signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants`, the ECO level's lock,
 design and bench checks on the patched copy, the patched model's self-test and the saturation test
-(also on its bad inputs), takes the flow through placement (global placement without timing drive,
-to keep CI short) with the ECO level's synthesis beside it, runs `signoff run --early` on the ECO
-level's synthesized netlist and on the placed database, and runs our own floorplan, cell, reset and
-scan checks, each also on a bad input that must fail. On a clean clone it took 17 min 32 s.
+(also on its bad inputs), and the speed grade's lock, design and bench checks. It takes the flow
+through placement (global placement without timing drive, to keep CI short) with the syntheses of
+the ECO level and of the speed grade beside it, runs `signoff run --early` on both synthesized
+netlists and on the placed database, and runs our own floorplan, cell, reset and scan checks, each
+also on a bad input that must fail. On a clean clone of commit 10de12e it passed 22 steps in 18 min
+32 s, with the speed grade's detailed routing running beside it.
