@@ -20,8 +20,3 @@ set settings(port_skew_margin) 45
 # Wiring stays inside settings(abstract_box), the release 1.0 abstract: without the fence, run 010
 # routed an M5 wire down to 0.517 um and its abstract differed from release 1.0's.
 set settings(abstract_fence) 1
-
-# Hold at FF on the ECO stage's own extraction: rerouting its hold buffers took run 010's worst
-# register-file input from 15.0 to 9.9 ps, against 1.9 ps in release 1.0, so the speed grade
-# repairs to 20.
-set settings(eco_hold_margin) 20

@@ -159,7 +159,19 @@ happens to go, and the drop-in needs the wiring held inside release 1.0's box:
 - the speed grade obstructs every routing layer between the box and the die edge from global
   route to finishing (settings(abstract_fence)), and finishing removes the obstructions.
 
-The ECO stage of the speed grade also repairs hold to 20 ps (settings(eco_hold_margin)).
+Third pass
+----------
+
+The third pass ran from the tree stage with the fence. Its global route matched the second
+pass's (+12.0 ps setup, +15.0 ps hold at FF, no overflow), the fence put 10 obstructions under the
+box, and detailed route took 1,904 s.
+
+Its ECO stage first tried a hold margin of 20 ps at FF, to leave room for the 5 ps that
+rerouting had cost. On the stage's own extraction 2,261 endpoints lay under 20 ps, against 123
+under 15 ps in release 1.0. Repair added 2,185 cells (1.9% of cell area), and setup at SS fell
+from +18.8 to +4.4 ps, because hold buffers went onto paths with little setup slack. The stage was
+stopped before routing them, and the speed grade keeps release 1.0's 15 ps margin. The ECO stage
+then ran again on the same routed database.
 
 Time budget
 -----------
