@@ -31,3 +31,19 @@ fec_rx-eco1,setup_slack_ns,0.031922
 fec_rx-eco1,synth_cells,55582
 fec_rx-eco1,timed_endpoints,18176
 fec_rx-eco1,wire_length_um,389856
+fec_rx_1000,bench_row_latency_cycles,42
+fec_rx_1000,bench_rows_per_cycle,1
+fec_rx_1000,bench_steady_end_ns,2708.5
+fec_rx_1000,bench_steady_start_ns,47.5
+fec_rx_1000,cell_area_um2,7115.16
+fec_rx_1000,core_area_um2,17899.4
+fec_rx_1000,die_area_um2,18490.4
+fec_rx_1000,excepted_endpoints,0
+fec_rx_1000,exceptions,2
+fec_rx_1000,hold_slack_ns,0.013472
+fec_rx_1000,period_ns,1
+fec_rx_1000,power_mw,79.027
+fec_rx_1000,setup_slack_ns,0.020595
+fec_rx_1000,synth_cells,55526
+fec_rx_1000,timed_endpoints,18176
+fec_rx_1000,wire_length_um,389342
