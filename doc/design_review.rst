@@ -146,7 +146,7 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
        register earlier than the mean by more than 30 ps gets a clock buffer of its own. No skew
        scheduling was needed, since repair closed the speed grade without it.
      - run 010: the stage stopped at 45.9 ps on the reset register, and with its own BUFx2 the
-       reset register came to 19.6 ps at the tree stage; port skew of the speed grade's sign-off
+       reset register came to 19.6 ps at the tree stage; the speed grade's sign-off read 22.4 ps
    * - G2
      - Synthesis judged against the 100,000-cell ceiling hides that the outline is fixed, so a
        1.0 ns netlist with 10% more cell area fails the floorplan check's 50% band.
@@ -163,8 +163,8 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - The speed grade's M8 straps are 1.7 um wide instead of 1.0 (M8 carries no signals), and
        its configuration has a goal of at most 1.0% on ir_drop_pct.
      - sign-off's ir check on release 1.1's database at the speed grade's limits read 0.92% VDD and
-       1.04% VSS, and 0.77% and 0.84% with the wider straps (run 010); the goal in the speed
-       grade's sign-off
+       1.04% VSS, and 0.77% and 0.84% with the wider straps; the speed grade's own sign-off read
+       0.77% and 0.84% at 79.0 mW and passed the goal (run 010)
    * - G4
      - The release 1.0 scripts name the functional SDC and the synthesis period by value, so a
        second level would need a copied flow.

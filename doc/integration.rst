@@ -38,6 +38,47 @@ The worst setup path of release 1.1 is still decoder 3's first stage after the s
 +31.9 ps, 3.0 ps less than in release 1.0. The counter paths through the cells that the ECO added
 follow at +32.0 ps.
 
+Release 1.2: fec_rx_1000
+------------------------
+
+fec_rx_1000 is the release 1.1 function closed at 1000 MHz, for a lane that carries 128 Gb/s. It
+drops into the fec_rx site: outline, keep-out, macro sites, pins, pin order and slice sites are
+those of fec_rx, and its LEF abstract equals the committed release 1.0 abstract word for word. Its
+wiring is held inside that abstract's obstruction box, and the views stop if any shape lies outside
+it. What differs for the top is the clock and the figures below, which come from the speed grade's
+trial, run 010, until its release run replaces them. Take the netlist, GDS, SPEF, Liberty and SDC
+from the speed grade's own views (build/fec_rx_1000/route/views of ``make signoff``).
+
+The functional clock is 1000 MHz with the same uncertainties and derates, and the port budgets stay
+425 ps in and 530 ps out from the mean clock arrival, because they stand for the neighbours'
+delays. Scan shift stays at 100 MHz. The port registers lie within 22.4 ps of the mean arrival at
+SS, against a limit of 50 ps, since the reset register has a clock buffer of its own.
+
+======================================= =============== =============== ===============
+figure                                  SS              TT              FF
+======================================= =============== =============== ===============
+mean clock arrival                      312.2 ps        234.5 ps        190.1 ps
+registers, earliest to latest (early)   272.5 to 313.3  199.4 to 238.3  158.6 to 196.1
+register files (early, mean of 2 pins)  275.0 to 295.3  206.4 to 223.8  167.2 to 183.0
+rx_data setup                           -151 to -122    -121 to -105    -103 to -90
+rx_data hold                            154 to 177      123 to 141      105 to 123
+rx_ctrl, rx_valid setup                 -79 to -49      -66 to -51      -61 to -50
+rx_ctrl, rx_valid hold                  140 to 170      116 to 135      100 to 118
+tx_* clock to output                    386 to 417      289 to 309      232 to 248
+======================================= =============== =============== ===============
+
+The port figures are those of the speed grade's Liberty models, in ps against the clock edge at the
+clk pin, as in Port budgets below. Setup at SS is +20.6 ps and hold at FF +13.5 ps (+36.0 ps at
+SS).
+
+Power in functional mode at SS is 79.0 mW per lane at 1000 MHz: 3.8 mW in the clock tree, 4.8 mW
+in registers, 4.7 mW in combinational logic and 65.7 mW in the register files, whose Liberty and
+specification figures add as described under Power. The specification's register-file figures
+scale with the clock to 1.07 and 1.6 mW. 10.7% of the cells are SLVT, against 4.4% in fec_rx, and
+leakage is 2.5 mW. The static drop is 0.77% on VDD and 0.84% on VSS, within the 1.0% that the top
+leaves the block, because the speed grade's M8 straps are 1.7 um wide instead of 1.0. The M9
+supply pins are those of fec_rx.
+
 Outline and pins
 ----------------
 

@@ -167,11 +167,87 @@ pass's (+12.0 ps setup, +15.0 ps hold at FF, no overflow), the fence put 10 obst
 box, and detailed route took 1,904 s.
 
 Its ECO stage first tried a hold margin of 20 ps at FF, to leave room for the 5 ps that
-rerouting had cost. On the stage's own extraction 2,261 endpoints lay under 20 ps, against 123
-under 15 ps in release 1.0. Repair added 2,185 cells (1.9% of cell area), and setup at SS fell
-from +18.8 to +4.4 ps, because hold buffers went onto paths with little setup slack. The stage was
-stopped before routing them, and the speed grade keeps release 1.0's 15 ps margin. The ECO stage
-then ran again on the same routed database.
+rerouting had cost. On the stage's own extraction 2,261 endpoints lay under 20 ps. Repair added
+2,185 cells (1.9% of cell area), and setup at SS fell from +18.8 to +4.4 ps, because hold buffers
+went onto paths with little setup slack. The stage was stopped before routing them, and the speed
+grade keeps release 1.0's 15 ps margin. At 15 ps the same routed database had 60 endpoints to
+repair, and the stage added 63 cells.
+
+=============================== ========= ======== ========= ========= =========
+stage                           threads   time     SS setup  FF hold   SLVT
+=============================== ========= ======== ========= ========= =========
+tree, repaired                  8         158 s    +14.9     +14.9     10.7%
+global route, repaired          8         256 s    +12.0     +15.0     10.7%
+detailed route                  8         1,904 s  -         -         -
+ECO, extracted before repair    8         1,020 s  +18.8     +10.2     10.7%
+finishing, extracted            8         74 s     +20.6     +13.5     10.7%
+views                           3 x 1     101 s    -         -         -
+sign-off command, --record      8 jobs    552 s    +20.6     +13.5     10.7%
+=============================== ========= ======== ========= ========= =========
+
+The sign-off command on this database, commit 15159ff::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fec_rx_1000: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The rebuilt check found the speed grade's LEF word for word equal to views/release-1.0/fec_rx.lef.
+The third pass is the speed grade's best database. It is a trial: the release run builds it again
+from an empty build folder beside the other two levels.
+
+============================== ============= ============= ======================================
+figure                         release 1.1   fec_rx_1000   note
+                               (run 009)     (run 010)
+============================== ============= ============= ======================================
+clock                          937.5 MHz     1000 MHz
+setup at SS                    +31.9 ps      +20.6 ps
+hold at FF, at SS              +13.5, +36.5  +13.5, +36.0
+port skew at SS                45.3 ps       22.4 ps       limits 53.3 and 50 ps
+clock pin slew at TT           46.0 ps       37.0 ps
+mean clock arrival SS, TT, FF  311.4, 234.8, 312.2, 234.5,
+                               191.1 ps      190.1 ps
+static drop VDD, VSS           0.86, 0.97%   0.77, 0.84%   1.0% goal on the speed grade
+power, func at SS              73.8 mW       79.0 mW       65.7 mW of it in the register files
+cells (placed_cells)           56,167        56,012
+cell area                      7,142 um2     7,115 um2
+SLVT share                     4.4%          10.7%         5,973 cells, budget 15%
+hold buffers                   2,014 (1.0)   2,018         63 of them from the ECO stage
+wire length                    389,856 um    389,342 um
+lines, branches, mutants       100, 100,     100, 100,     the same three survivors
+                               28 of 30      28 of 30
+============================== ============= ============= ======================================
+
+Hold buffers by class (make fec_rx_1000-report-hold-buffers): port 662, register-file input 654,
+scan hop 492, functional 210.
+
+Worst paths of the speed grade, functional mode:
+
+===== ============================== ========================================== ======== =========
+check start                          end                                        unit     slack (ps)
+===== ============================== ========================================== ======== =========
+setup u_ingress.row_q[83]            u_control.schedule[3]                      control  +20.6
+setup u_ingress.row_q[83]            u_control.schedule[4]                      control  +21.7
+setup u_ingress.row_q[83]            u_control.schedule[0]                      control  +24.1
+setup u_ingress.row_q[83]            u_control.schedule[9]                      control  +24.4
+setup u_ingress.row_q[83]            u_control.schedule[2]                      control  +25.1
+hold  u_ingress.row_q[26]            bank 1 write data                          vbuffer  +13.5
+hold  u_ingress.row_q[58]            g_decoder[0] stage2_second[4]              decoder  +13.5
+hold  u_ingress.row_q[4]             bank 0 write data                          vbuffer  +13.7
+hold  u_ingress.row_q[20]            u_window.g_entry[7] shifted_bit[6]         window   +14.1
+hold  u_ingress.row_q[35]            bank 2 write data                          vbuffer  +14.3
+===== ============================== ========================================== ======== =========
+
+Setup is now held by the schedule update, from an ingress row register into the schedule
+registers, and no longer by decoder 3's first stage, which repair sped up with SLVT. Hold is held
+by the ECO margin of 15 ps, less what rerouting took back.
+
+Our own checks, run by hand with the commands of ``make signoff`` on the third pass's database,
+all passed: the slice sites equal release 1.0's file, 1,005 slice registers at 0.000 um from
+release 1.0's sites, floorplan and keep-out (the keep-out empty and obstructed), SLVT 10.7%, the
+four-state reset simulation of the synthesized and final netlists, the scan flush through all 16
+chains (4,170 flops, 260 and 261 long), the patched model's self-test and the saturation test on
+the speed grade's copy. The views wrote and checked every file, and the clock-group report and the
+picture (doc/layout_1000.png) ran. ``make signoff`` itself, with all three levels, has not been
+run.
 
 Time budget
 -----------

@@ -26,6 +26,12 @@ run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   are
                                                                              7,106 cells
 009 cf24990    5, 55,582 ECO,       +31.9   0       +13.5    -         0     18,490 die,     1,005, 0.000  56,167
                          sign-off                                            7,142 cells
+010 4ff1747    5, 55,536 global     +10.1   0       +14.9    0         -     18,490 die      -             -
+                         route
+010 1598835    5, 55,536 sign-off   +19.8   0       +9.9     0         0     18,490 die,     1,005, 0.000  56,012
+                                                                             7,115 cells
+010 15159ff    5, 55,536 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
+                                                                             7,115 cells
 === ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
 
 Run 003's slack is at global route, run 004's on extracted parasitics; its DRC count is the
@@ -36,8 +42,10 @@ them fixed, before routing), and cells the standard cells of the final database 
 taps (run 002: placed). Run 007 failed sign-off on the port skew at SS by 0.05 ps. Run 008 is the closure and release run
 (SIGNOFF PASS, and PASS with --release). Run 009 is the release 1.1 run: it rebuilt release 1.0,
 whose figures equal run 008's, and its second row is the saturating-counter ECO on that database
-(files.synth with 55,582 cells; the ECO has no global route of its own). Each run that
-decided something has a record in this folder, named by its number.
+(files.synth with 55,582 cells; the ECO has no global route of its own). Run 010 is the trial of
+the speed grade fec_rx_1000 at 1000 MHz, slacks at its 1.0 ns period: its first pass stopped at
+global route, its second failed sign-off only on the abstract (rebuilt) and the record, and its
+third passed. Each run that decided something has a record in this folder, named by its number.
 
 RTL freeze
 ----------

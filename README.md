@@ -43,24 +43,24 @@ SIGNOFF PASS fec_rx-eco1: 31 passed; not applicable: antenna, levels, faults
 signoff/pending is empty. The RTL of release 1.0 is frozen at commit 37aca50 and locked, and the
 outline at 160.758 x 115.020 um.
 
-| target | specification | release 1.1, run 009 | release 1.0, run 009 |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +31.9 ps, every mode and corner | +34.9 ps |
-| hold, 8 ps uncertainty | slack >= 0 | +13.5 ps at FF, +36.5 ps at SS | +13.1 ps at FF, +37.6 ps at SS |
-| clock pin slew at TT | at most 60 ps | 46.0 ps | 46.0 ps |
-| port registers against the mean clock arrival | within 5% of the period | 45.3 ps at SS (limit 53.3) | 45.4 ps at SS |
-| die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same |
-| starting utilization outside the keep-out | 50% | 49.9% (release 1.0 placement) | 49.9% |
-| SLVT share | at most 25% of cells | 4.4% of 56,167 cells | 4.4% of 55,796 cells |
-| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS |
-| slew, capacitance, fanout | Liberty limits | pass | pass |
-| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same |
-| keep-out | no cells, wires or supply metal | empty, all layers obstructed | the same |
-| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | pass, the same |
-| throughput | one row per cycle | 1.0 rows per cycle (bench workload) | the same |
-| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | the same |
-| cells | about 50,000 | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,412 synthesized, 49,643 without buffers, 55,796 placed |
-| power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) | 73.8 mW, the same split |
+| target | specification | release 1.1, run 009 | release 1.0, run 009 | fec_rx_1000, run 010 (trial) |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +31.9 ps, every mode and corner | +34.9 ps | +20.6 ps at 1000 MHz |
+| hold, 8 ps uncertainty | slack >= 0 | +13.5 ps at FF, +36.5 ps at SS | +13.1 ps at FF, +37.6 ps at SS | +13.5 ps at FF, +36.0 ps at SS |
+| clock pin slew at TT | at most 60 ps | 46.0 ps | 46.0 ps | 37.0 ps |
+| port registers against the mean clock arrival | within 5% of the period | 45.3 ps at SS (limit 53.3) | 45.4 ps at SS | 22.4 ps at SS (limit 50) |
+| die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same | the same, LEF equal to release 1.0's |
+| starting utilization outside the keep-out | 50% | 49.9% (release 1.0 placement) | 49.9% | 49.9% |
+| SLVT share | at most 25% of cells | 4.4% of 56,167 cells | 4.4% of 55,796 cells | 10.7% of 56,012 cells |
+| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS | 0.77% VDD, 0.84% VSS (goal 1.0%) |
+| slew, capacitance, fanout | Liberty limits | pass | pass | pass |
+| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same | the same |
+| keep-out | no cells, wires or supply metal | empty, all layers obstructed | the same | the same |
+| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | pass, the same | pass, the same |
+| throughput | one row per cycle | 1.0 rows per cycle (bench workload) | the same | the same |
+| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | the same | the same |
+| cells | about 50,000 | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,412 synthesized, 49,643 without buffers, 55,796 placed | 55,526 synthesized, 56,012 placed |
+| power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) | 73.8 mW, the same split | 79.0 mW at 1000 MHz (65.7 mW register files) |
 
 Verification (model, cases, bench, coverage, mutants and the saturation test) is described in the
 verification document (fec_rx verification), and what the chip top needs in the integration notes.
@@ -90,10 +90,27 @@ The speed grade runs through the fec_rx flow, not a copy of it:
   grade's LEF with views/release-1.0/fec_rx.lef word for word under `[[rebuilt]]`, and holds the
   static drop to 1.0% per rail as a goal.
 
-The trial (runs, run 010) found that synthesis at 1.0 ns maps the same netlist as at 937.5 MHz, and
-that the flow's repair closes 1000 MHz at global route with 10.7% SLVT and no other lever. It also
-found the reset register clocked 45.9 ps early at the tree stage, over the 45 ps working margin
-that the tree stage now checks, and gave it a clock buffer of its own.
+The trial, run 010, built the speed grade three times in its own build folder and signed off the
+third database, on commit 15159ff:
+
+```
+SIGNOFF PASS fec_rx_1000: 29 passed; not applicable: frozen, antenna, levels, faults, record
+```
+
+Its figures are in the targets table above and its record (runs, run 010) gives each attempt:
+
+- Synthesis at 1.0 ns maps the same netlist as at 937.5 MHz, because the flow's ABC script maps for
+  delay without reading the period. Starting utilization stays at 49.9%.
+- The flow's repair closes 1000 MHz with SLVT on the repaired paths alone: 10.7% of cells, under a
+  planned budget of 15% that every stage reports and holds. Placement of the decoders' first
+  stages and skew scheduling were not needed. Setup is +20.6 ps at SS, now held by the schedule
+  update, and no longer by decoder 3's first stage.
+- The reset register was clocked 45.9 ps early at the tree stage, over the 45 ps working margin
+  that the stage now checks, and has a clock buffer of its own: port skew is 22.4 ps.
+- Wider M8 straps hold the static drop to 0.84% against the 1.0% goal.
+- The abstract first differed from release 1.0's, because one M5 wire ran below the box that release
+  1.0's wiring filled. The speed grade's wiring is now fenced into that box, and the views write
+  the box and stop on any shape outside it.
 
 ## Release 1.1
 
@@ -145,12 +162,19 @@ times, the worst paths and the views.
 
 ## What is open
 
+- Release 1.2 has no release run yet. One `SIGNOFF_ARGS=--record make signoff` from an empty build
+  folder on a clean clone must build and sign off all three levels, and `signoff run --release`
+  must pass on each. Run 010 signed off the speed grade from a build folder that was built in
+  passes, and our own checks on its database were run by hand with `make signoff`'s commands.
+- The release run must also show release 1.0's final netlist and DEF byte-equal to run 008's. With
+  the variable flow, run 010 rebuilt release 1.0 byte for byte only up to global route.
+
 - Hold at FF has 13.5 ps in release 1.1 and 13.1 ps in release 1.0. Every endpoint under 15 ps was
   repaired to 15 ps on extracted parasitics in release 1.0, and the ECO left those endpoints as
   they were. The top must leave room for the few ps of hold that a block loses at the top.
 - Setup at SS lost 3.0 ps in release 1.1. Its worst path is still decoder 3's first stage after
   the schedule select (+31.9 ps), and the counter paths through the new cells follow at +32.0 ps.
-  Which rerouted wire cost the 3.0 ps was not traced.
+  The loss is coupling from ECO wires beside two of the path's nets (runs, run 009).
 - The ECO level's files.synth is the release 1.0 synthesis with the counter cones of the patched
   RTL's synthesis. A whole resynthesis left 32 syndrome and window registers undecided in
   sign-off's equivalence, although no RTL there changed (verification document, Release 1.1).
