@@ -232,12 +232,14 @@ tree, global and detailed routing, the hold and clock ECO stage and finishing (1
 `make views` the hand-off views. `make eco1 eco1-gds eco1-views` runs the release 1.1 ECO on that
 database (12 threads) and its views, `make eco1-synth eco1-synth-netlist` the synthesis of the
 patched RTL and the ECO level's files.synth, and `make check-saturation check-saturation-test` the
-saturation test. `make signoff` does all of that from a clean checkout, runs the sign-off command
-on both levels, and our own checks on both databases: slice sites, floorplan and keep-out, SLVT
-share, four-state reset simulation on both netlists, scan flush through all 16 chains, the
-saturation test and the views' checks, each also on a bad input where it has one. It ends with the
-hold-buffer and clock-group reports and the picture. `SIGNOFF_ARGS=--record make signoff` renews
-runs/signoff.csv. A stage reruns only when the content of one of its inputs changed. On this
+saturation test. `make signoff` does all of that from a clean checkout and builds the speed grade
+beside it, runs the sign-off command on all three levels, and our own checks on the three
+databases: slice sites, floorplan and keep-out, SLVT share, four-state reset simulation on both
+netlists, scan flush through all 16 chains, the saturation test and the views' checks, each also on
+a bad input where it has one. It ends with the hold-buffer and clock-group reports and the
+pictures. `SIGNOFF_ARGS=--record make signoff` renews runs/signoff.csv. Its phases keep the threads
+in use within 15 (runs, run 010, Time budget), and from the times of runs 009 and 010 the whole run
+should take about 3.7 hours. A stage reruns only when the content of one of its inputs changed. On this
 machine (15 cores) run 009 took 139 minutes from an empty build folder: release 1.0 to its
 views 86, the ECO with its views 32 (with release 1.0's sign-off beside it), release 1.1's sign-off
 12, and our own checks and reports 9. Another machine may take half as long again.
