@@ -190,6 +190,12 @@ The sign-off command on this database, commit 15159ff::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS fec_rx_1000: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+``signoff run signoff/fec_rx_1000.toml --release -j 8`` on the same build, after the recorded
+figures were committed (5ea2599)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fec_rx_1000: 30 passed; not applicable: frozen, antenna, levels, faults
+
 The rebuilt check found the speed grade's LEF word for word equal to views/release-1.0/fec_rx.lef.
 The third pass is the speed grade's best database. It is a trial: the release run builds it again
 from an empty build folder beside the other two levels.

@@ -95,6 +95,7 @@ third database, on commit 15159ff:
 
 ```
 SIGNOFF PASS fec_rx_1000: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS fec_rx_1000: 30 passed; not applicable: frozen, antenna, levels, faults    (--release)
 ```
 
 Its figures are in the targets table above and its record (runs, run 010) gives each attempt:
