@@ -5,9 +5,10 @@ Run 010 is the first build of fec_rx_1000, the release 1.1 function at 1000 MHz 
 outline and pins. It took the plan's levers in order and judged each at placement and global
 route. Its first pass ran the flow of commit 4ff1747, the release 1.0 flow with the SDC, the
 synthesis period and the build folder as variables. The second pass ran commit 1598835, which adds
-the wider M8 straps and the port-register clock buffers, from the power grid on to sign-off. Both
-ran in the speed grade's own build folder (``make fec_rx_1000-TARGET``), on 7 threads to placement
-and 8 after it.
+the wider M8 straps and the port-register clock buffers, from the power grid on to sign-off. The
+third pass ran commits 3fdde24 and 15159ff, which fence the wiring into release 1.0's abstract,
+from the tree stage on, and its ECO stage ran twice. All ran in the speed grade's own build folder
+(``make fec_rx_1000-TARGET``), on 7 threads to placement and 8 after it.
 
 Synthesis at 1.0 ns
 -------------------
@@ -37,8 +38,9 @@ Repair with SLVT
 
 The flow's repair swaps cells to SLVT only on the paths that it repairs. The speed grade plans 15%
 of cells at most (settings(slvt_budget) in flow/fec_rx_1000.tcl), and every stage from placement
-on reports the share and stops above it. The timing-driven global placement swaps cells back to
-LVT wherever slack allows, from 13.5% to 4.7% in release 1.0 and from 19.7% to 11.3% at 1.0 ns.
+on reports the share and stops above it. After the timing-driven global placement, which removes
+the synthesis buffers and resizes cells, 4.7% of the cells are SLVT in release 1.0 and 11.3% at
+1.0 ns.
 
 First pass, release 1.0's grid, worst slack at SS in ps (placement with ideal clocks):
 
