@@ -172,9 +172,9 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - FEC_SDC, SYNTH_PERIOD_PS, FLOW_SETTINGS and the build folders are make variables whose
        defaults are release 1.0's, and the speed grade's settings file overlays flow/settings.tcl.
        make fec_rx_1000-TARGET runs any target on the speed grade.
-     - release 1.0 rebuilt with the variable flow: synthesis (without its source paths), every
-       database to placement and the tree and global-route databases byte-equal to run 009's
-       (run 010); the release run compares the final netlist and DEF with run 008's
+     - release 1.0 rebuilt with the variable flow of commit 1fb548e in run 010: the final netlist,
+       DEF and database byte-equal to run 008's, and every database to placement and after
+       detailed route equal to run 009's; the release run repeats the comparison
    * - G5
      - Three levels in one run take about four hours, and longer on a slower machine.
      - serious

@@ -289,3 +289,16 @@ Two detailed routes side by side would take about 41 GB of the 48, and 20 thread
 
 From run 009's times and this trial's, that is about 3.7 hours, under the four and a half hours
 for one run.
+
+Release 1.0 with the variable flow
+----------------------------------
+
+Release 1.0 was rebuilt in the default build folder with the flow's defaults, in steps as the
+scripts changed: to placement on commit 4ff1747, to global route on 3fdde24, and to the final
+database on 1fb548e (route 1,307 s and ECO 808 s at 12 threads, with the machine otherwise quiet).
+Its synthesis equals run 009's apart from source paths, and every database to placement, the tree
+database, the routed database, the ECO database and the final database are byte-equal to run
+009's. The final netlist and DEF are byte-equal to run 008's. The global-route database of the
+last step differs from run 009's in one stored list (1,077 entries against 1,076), while its DEF and
+route guides are equal and the routed database after it is equal. Which list that is was not
+found.

@@ -82,8 +82,8 @@ The speed grade runs through the fec_rx flow, not a copy of it:
   of cells, and the port-register checks of the tree stage. Every floorplan setting stays fec_rx's.
 - flow/fec_rx_1000.mk runs any flow or check target on build/fec_rx_1000 with the SDC, the synthesis
   period and the settings file as make variables (FEC_SDC, SYNTH_PERIOD_PS, FLOW_SETTINGS), whose
-  defaults are release 1.0's. With the defaults, run 010 rebuilt release 1.0 byte for byte up to
-  global route.
+  defaults are release 1.0's. With the defaults, run 010 rebuilt release 1.0's final netlist, DEF
+  and database byte for byte as in run 008.
 - `make fec_rx_1000-design` writes the level's design file. It names the patched RTL and model in
   build/fec_rx_1000/src and the bench and cases at the root.
 - signoff/fec_rx_1000.toml includes the locked signoff/fec_rx_1000.limits.toml, compares the speed
@@ -167,8 +167,8 @@ times, the worst paths and the views.
   folder on a clean clone must build and sign off all three levels, and `signoff run --release`
   must pass on each. Run 010 signed off the speed grade from a build folder that was built in
   passes, and our own checks on its database were run by hand with `make signoff`'s commands.
-- The release run must also show release 1.0's final netlist and DEF byte-equal to run 008's. With
-  the variable flow, run 010 rebuilt release 1.0 byte for byte only up to global route.
+- The release run must also show release 1.0's final netlist and DEF byte-equal to run 008's. Run
+  010 showed it with the variable flow, on a build folder that was rebuilt in steps.
 
 - Hold at FF has 13.5 ps in release 1.1 and 13.1 ps in release 1.0. Every endpoint under 15 ps was
   repaired to 15 ps on extracted parasitics in release 1.0, and the ECO left those endpoints as
