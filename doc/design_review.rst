@@ -172,7 +172,7 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - FEC_SDC, SYNTH_PERIOD_PS, FLOW_SETTINGS and the build folders are make variables whose
        defaults are release 1.0's, and the speed grade's settings file overlays flow/settings.tcl.
        make fec_rx_1000-TARGET runs any target on the speed grade.
-     - release 1.0 rebuilt with the variable flow of commit 1fb548e in run 010: the final netlist,
+     - release 1.0 rebuilt with the variable flow of commit 15159ff in run 010: the final netlist,
        DEF and database byte-equal to run 008's, and every database to placement and after
        detailed route equal to run 009's; the release run repeats the comparison
    * - G5
