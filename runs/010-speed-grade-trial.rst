@@ -6,8 +6,8 @@ outline and pins. It took the plan's levers in order and judged each at placemen
 route. Its first pass ran the flow of commit 4ff1747, the release 1.0 flow with the SDC, the
 synthesis period and the build folder as variables. The second pass ran commit 1598835, which adds
 the wider M8 straps and the port-register clock buffers, from the power grid on to sign-off. The
-third pass ran commits 3fdde24 and 15159ff, which fence the wiring into release 1.0's abstract,
-from the tree stage on, and its ECO stage ran twice. All ran in the speed grade's own build folder
+third pass ran commit 3fdde24, which fences the wiring into release 1.0's abstract, from the tree
+stage on, and its ECO stage ran twice, the second time on commit 15159ff. All ran in the speed grade's own build folder
 (``make fec_rx_1000-TARGET``), on 7 threads to placement and 8 after it.
 
 Synthesis at 1.0 ns
@@ -295,10 +295,10 @@ Release 1.0 with the variable flow
 
 Release 1.0 was rebuilt in the default build folder with the flow's defaults, in steps as the
 scripts changed: to placement on commit 4ff1747, to global route on 3fdde24, and to the final
-database on the scripts of 15159ff, unchanged since (route 1,307 s and ECO 808 s at 12 threads, with the machine otherwise quiet).
-Its synthesis equals run 009's apart from source paths, and every database to placement, the tree
-database, the routed database, the ECO database and the final database are byte-equal to run
-009's. The final netlist and DEF are byte-equal to run 008's. The global-route database of the
-last step differs from run 009's in one stored list (1,077 entries against 1,076), while its DEF and
-route guides are equal and the routed database after it is equal. Which list that is was not
-found.
+database on the scripts of 15159ff, unchanged since (route 1,307 s and ECO 808 s at 12 threads, with
+the machine otherwise quiet). Its synthesis equals run 009's apart from source paths, and every
+database to placement, the tree database, the routed database, the ECO database and the final
+database are byte-equal to run 009's. The final netlist and DEF are byte-equal to run 008's. The
+global-route database of the last step differs from run 009's in one stored list (1,077 entries
+against 1,076), while its DEF and route guides are equal and the routed database after it is equal.
+Which list that is was not found.
