@@ -294,11 +294,11 @@ Release 1.0 with the variable flow
 ----------------------------------
 
 Release 1.0 was rebuilt in the default build folder with the flow's defaults, in steps as the
-scripts changed: to placement on commit 4ff1747, to global route on 3fdde24, and to the final
-database on the scripts of 15159ff, unchanged since (route 1,307 s and ECO 808 s at 12 threads, with
-the machine otherwise quiet). Its synthesis equals run 009's apart from source paths, and every
-database to placement, the tree database, the routed database, the ECO database and the final
-database are byte-equal to run 009's. The final netlist and DEF are byte-equal to run 008's. The
-global-route database of the last step differs from run 009's in one stored list (1,077 entries
-against 1,076), while its DEF and route guides are equal and the routed database after it is equal.
-Which list that is was not found.
+scripts changed: to placement on commit 4ff1747, to global route on 1598835, and from the tree to
+the final database on the scripts of 15159ff, unchanged since (route 1,307 s and ECO 808 s at 12
+threads). Its synthesis equals run 009's apart from source paths. Every database to placement, the
+tree database, the global-route database of 1598835, and the routed, ECO and final databases of
+15159ff are byte-equal to run 009's, and the final netlist and DEF are byte-equal to run 008's. The
+global-route database of 15159ff differs from run 009's in one stored list (1,077 entries against
+1,076), while its DEF and route guides are equal and the routed database after it is equal. Which
+list that is was not found.
