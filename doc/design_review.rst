@@ -147,6 +147,7 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
        scheduling was needed, since repair closed the speed grade without it.
      - run 010: the stage stopped at 45.9 ps on the reset register, and with its own BUFx2 the
        reset register came to 19.6 ps at the tree stage; the speed grade's sign-off read 22.4 ps
+       in runs 010 and 011
    * - G2
      - Synthesis judged against the 100,000-cell ceiling hides that the outline is fixed, so a
        1.0 ns netlist with 10% more cell area fails the floorplan check's 50% band.
@@ -164,7 +165,7 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
        its configuration has a goal of at most 1.0% on ir_drop_pct.
      - sign-off's ir check on release 1.1's database at the speed grade's limits read 0.92% VDD and
        1.04% VSS, and 0.77% and 0.84% with the wider straps; the speed grade's own sign-off read
-       0.77% and 0.84% at 79.0 mW and passed the goal (run 010)
+       0.79% and 0.84% at 79.0 mW and passed the goal (runs 010 and 011)
    * - G4
      - The release 1.0 scripts name the functional SDC and the synthesis period by value, so a
        second level would need a copied flow.
@@ -174,10 +175,13 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
        make fec_rx_1000-TARGET runs any target on the speed grade.
      - release 1.0 rebuilt with the variable flow of commit 15159ff in run 010: the final netlist,
        DEF and database byte-equal to run 008's, and every database to placement and after
-       detailed route equal to run 009's; the release run repeats the comparison
+       detailed route equal to run 009's; in the release run, run 011, release 1.0's final
+       netlist, DEF and database are again byte-equal to run 008's
    * - G5
      - Three levels in one run take about four hours, and longer on a slower machine.
      - serious
      - The stage times, threads and peak memory of the speed grade's trial are measured, and
        make signoff runs the levels in phases whose threads add up to 15 at most.
-     - stage times and peak memory in run 010; the release run's time
+     - stage times and peak memory in run 010; the release run, run 011, built, signed off and
+       checked all three levels in one make signoff in 135.5 minutes with at most 15 threads busy
+       (19.4 GB peak for the speed grade's detailed route, 22.8 GB for the release 1.1 ECO)

@@ -45,9 +45,10 @@ fec_rx_1000 is the release 1.1 function closed at 1000 MHz, for a lane that carr
 drops into the fec_rx site: outline, keep-out, macro sites, pins, pin order and slice sites are
 those of fec_rx, and its LEF abstract equals the committed release 1.0 abstract word for word. Its
 wiring is held inside that abstract's obstruction box, and the views stop if any shape lies outside
-it. What differs for the top is the clock and the figures below, which come from the speed grade's
-trial, run 010, until its release run replaces them. Take the netlist, GDS, SPEF, Liberty and SDC
-from the speed grade's own views (build/fec_rx_1000/route/views of ``make signoff``).
+it. What differs for the top is the clock and the figures below, which come from the release 1.2
+run, run 011 (the trial, run 010, gave the same database). Take the netlist, GDS, SPEF, Liberty and
+SDC from the speed grade's own views (build/fec_rx_1000/route/views of ``make signoff``), each of
+whose Liberty corners is written in a session of its own.
 
 The functional clock is 1000 MHz with the same uncertainties and derates, and the port budgets stay
 425 ps in and 530 ps out from the mean clock arrival, because they stand for the neighbours'
@@ -75,7 +76,7 @@ Power in functional mode at SS is 79.0 mW per lane at 1000 MHz: 3.8 mW in the cl
 in registers, 4.7 mW in combinational logic and 65.7 mW in the register files, whose Liberty and
 specification figures add as described under Power. The specification's register-file figures
 scale with the clock to 1.07 and 1.6 mW. 10.7% of the cells are SLVT, against 4.4% in fec_rx, and
-leakage is 2.5 mW. The static drop is 0.77% on VDD and 0.84% on VSS, within the 1.0% that the top
+leakage is 2.5 mW. The static drop is 0.79% on VDD and 0.84% on VSS, within the 1.0% that the top
 leaves the block, because the speed grade's M8 straps are 1.7 um wide instead of 1.0. The M9
 supply pins are those of fec_rx.
 

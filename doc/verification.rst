@@ -207,7 +207,11 @@ self-test run on the speed grade's own copy in ``make signoff``, and CI runs the
 design and bench checks and ``--early`` on its synthesized netlist.
 
 The bench runs at the design file's period of 1.0 ns. Its lock, design and bench checks passed on
-the speed grade in run 010, with one row per cycle and a row latency of 42 cycles.
+the speed grade in runs 010 and 011, with one row per cycle and a row latency of 42 cycles. In run
+011 the sign-off command's coverage (100% of lines and branches) and mutants passed on it. The
+bench caught 28 of the 30 mutants that the command did not find equivalent in the whole draw, and
+19 of 20 in the control draw, leaving survivors 10, 11 and 108 as in release 1.1. The saturation
+test (2,531 checks) and the model's self-test passed on the speed grade's copy.
 
 The speed grade's files.synth is its own whole synthesis, so the equivalence compares netlists of
 one mapping, unlike the ECO level's.

@@ -213,7 +213,7 @@ port skew at SS                45.3 ps       22.4 ps       limits 53.3 and 50 ps
 clock pin slew at TT           46.0 ps       37.0 ps
 mean clock arrival SS, TT, FF  311.4, 234.8, 312.2, 234.5,
                                191.1 ps      190.1 ps
-static drop VDD, VSS           0.86, 0.97%   0.77, 0.84%   1.0% goal on the speed grade
+static drop VDD, VSS           0.86, 0.97%   0.79, 0.84%   1.0% goal on the speed grade
 power, func at SS              73.8 mW       79.0 mW       65.7 mW of it in the register files
 cells (placed_cells)           56,167        56,012
 cell area                      7,142 um2     7,115 um2

@@ -26,11 +26,17 @@ run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   are
                                                                              7,106 cells
 009 cf24990    5, 55,582 ECO,       +31.9   0       +13.5    -         0     18,490 die,     1,005, 0.000  56,167
                          sign-off                                            7,142 cells
-010 4ff1747    5, 55,536 global     +10.1   0       +14.9    0         -     18,490 die      -             -
+010 4ff1747    5, 55,526 global     +10.1   0       +14.9    0         -     18,490 die      -             -
                          route
-010 1598835    5, 55,536 sign-off   +19.8   0       +9.9     0         0     18,490 die,     1,005, 0.000  56,012
+010 1598835    5, 55,526 sign-off   +19.8   0       +9.9     0         0     18,490 die,     1,005, 0.000  56,012
                                                                              7,115 cells
-010 15159ff    5, 55,536 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
+010 15159ff    5, 55,526 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
+                                                                             7,115 cells
+011 f84ff92    5, 55,412 sign-off   +34.9   0       +13.1    0         0     18,490 die,     1,005, 0.000  55,796
+                                                                             7,106 cells
+011 f84ff92    5, 55,582 ECO,       +31.9   0       +13.5    -         0     18,490 die,     1,005, 0.000  56,167
+                         sign-off                                            7,142 cells
+011 f84ff92    5, 55,526 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
                                                                              7,115 cells
 === ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
 
@@ -45,7 +51,10 @@ whose figures equal run 008's, and its second row is the saturating-counter ECO 
 (files.synth with 55,582 cells; the ECO has no global route of its own). Run 010 is the trial of
 the speed grade fec_rx_1000 at 1000 MHz, slacks at its 1.0 ns period: its first pass stopped at
 global route, its second failed sign-off only on the abstract (rebuilt) and the record, and its
-third passed. Each run that decided something has a record in this folder, named by its number.
+third passed. Its synthesized cell count is sign-off's (55,526, without the ten macros; the run 010
+record counts 55,536 with them). Run 011 is the release 1.2 run: one make signoff that built
+release 1.0 (first row, equal to run 008), the release 1.1 ECO (second row, equal to run 009's)
+and the speed grade at 1000 MHz (third row, equal to run 010's third pass). Each run that decided something has a record in this folder, named by its number.
 
 RTL freeze
 ----------

@@ -20,30 +20,32 @@ they drive. The release 1.1 ECO adds 365 small gates beside their neighbours and
 
 ## Status
 
-Release 1.1 is signed off. Run 009 rebuilt release 1.0 from a clean clone of commit cf24990 with an
-empty build folder, signed it off, applied the release 1.1 ECO to its routed database and signed
-that off. Its `SIGNOFF_ARGS=--record make signoff` read
+Release 1.2 is signed off. Run 011 built all three levels from a clean clone of commit f84ff92
+with an empty build folder: release 1.0 from the locked RTL, the release 1.1 ECO on its routed
+database, and the speed grade fec_rx_1000, the release 1.1 function at 1000 MHz on the fec_rx
+outline and pins. Its `SIGNOFF_ARGS=--record make signoff` passed all 42 steps (the three builds,
+the three sign-off runs, our own checks on the three databases, the views and the reports) in
+135.5 minutes and read
 
 ```
 SIGNOFF PASS fec_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS fec_rx-eco1: 30 passed; not applicable: antenna, levels, faults, record
+SIGNOFF PASS fec_rx_1000: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
-and 26 of its 27 steps (both builds, both sign-off runs, our own checks on both databases, and the
-reports) passed. The one that failed is our own check that the views' LEF and SDC checks fail on
-bad inputs: its make target still named a variable that an earlier commit had removed, and it
-stopped before checking anything. Commit 5805e4e fixes the target, and on run 009's build it then
-passed. `signoff run CONFIG --release` on the same build read
+`signoff run CONFIG --release` on the same build read
 
 ```
 SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS fec_rx-eco1: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS fec_rx_1000: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
 signoff/pending is empty. The RTL of release 1.0 is frozen at commit 37aca50 and locked, and the
-outline at 160.758 x 115.020 um.
+outline at 160.758 x 115.020 um. Release 1.0's final netlist and DEF from run 011 are byte-equal to
+run 008's, and release 1.1's to run 009's.
 
-| target | specification | release 1.1, run 009 | release 1.0, run 009 | fec_rx_1000, run 010 (trial) |
+| target | specification | release 1.1, run 011 | release 1.0, run 011 | fec_rx_1000, run 011 |
 |---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +31.9 ps, every mode and corner | +34.9 ps | +20.6 ps at 1000 MHz |
 | hold, 8 ps uncertainty | slack >= 0 | +13.5 ps at FF, +36.5 ps at SS | +13.1 ps at FF, +37.6 ps at SS | +13.5 ps at FF, +36.0 ps at SS |
@@ -52,7 +54,7 @@ outline at 160.758 x 115.020 um.
 | die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same | the same, LEF equal to release 1.0's |
 | starting utilization outside the keep-out | 50% | 49.9% (release 1.0 placement) | 49.9% | 49.9% |
 | SLVT share | at most 25% of cells | 4.4% of 56,167 cells | 4.4% of 55,796 cells | 10.7% of 56,012 cells |
-| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS | 0.77% VDD, 0.84% VSS (goal 1.0%) |
+| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS | 0.79% VDD, 0.84% VSS (goal 1.0%) |
 | slew, capacitance, fanout | Liberty limits | pass | pass | pass |
 | slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same | the same |
 | keep-out | no cells, wires or supply metal | empty, all layers obstructed | the same | the same |
@@ -65,13 +67,15 @@ outline at 160.758 x 115.020 um.
 Verification (model, cases, bench, coverage, mutants and the saturation test) is described in the
 verification document (fec_rx verification), and what the chip top needs in the integration notes.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds a second part, fec_rx_1000: the release 1.1 function closed at 1000 MHz on the
 fec_rx outline, keep-out, macro sites, pins, pin order and slice sites, so that the chip top can
-drop it into the same site. It is not released yet: its release run, which builds all three levels
-in one `make signoff` from an empty build folder, has not been made. Until then
-`signoff run signoff/fec_rx_1000.toml` is not signed off.
+drop it into the same site. Release 1.2 is run 011 on commit f84ff92. No script changed after it,
+and the commit that carries its records is tagged v1.2. The record (runs, run 011) gives the
+three SIGNOFF lines, the worst paths, the speed grade's figures against release 1.0 and the stage
+times. What the top needs to know of the speed grade is in the integration notes (Release 1.2:
+fec_rx_1000). Take its views from build/fec_rx_1000/route/views.
 
 The speed grade runs through the fec_rx flow, not a copy of it:
 
@@ -91,14 +95,10 @@ The speed grade runs through the fec_rx flow, not a copy of it:
   static drop to 1.0% per rail as a goal.
 
 The trial, run 010, built the speed grade three times in its own build folder and signed off the
-third database, on commit 15159ff:
+third database on commit 15159ff. Run 011 built it again from an empty build folder and got the
+same database byte for byte.
 
-```
-SIGNOFF PASS fec_rx_1000: 29 passed; not applicable: frozen, antenna, levels, faults, record
-SIGNOFF PASS fec_rx_1000: 30 passed; not applicable: frozen, antenna, levels, faults    (--release)
-```
-
-Its figures are in the targets table above and its record (runs, run 010) gives each attempt:
+Its record (runs, run 010) gives each attempt and what it gained:
 
 - Synthesis at 1.0 ns maps the same netlist as at 937.5 MHz, because the flow's ABC script maps for
   delay without reading the period. Starting utilization stays at 49.9%.
@@ -108,7 +108,7 @@ Its figures are in the targets table above and its record (runs, run 010) gives 
   update, and no longer by decoder 3's first stage.
 - The reset register was clocked 45.9 ps early at the tree stage, over the 45 ps working margin
   that the stage now checks, and has a clock buffer of its own: port skew is 22.4 ps.
-- Wider M8 straps hold the static drop to 0.84% against the 1.0% goal.
+- Wider M8 straps hold the static drop to 0.79% on VDD and 0.84% on VSS against the 1.0% goal.
 - The abstract first differed from release 1.0's, because one M5 wire ran below the box that release
   1.0's wiring filled. The speed grade's wiring is now fenced into that box, and the views write
   the box and stop on any shape outside it.
@@ -163,13 +163,9 @@ times, the worst paths and the views.
 
 ## What is open
 
-- Release 1.2 has no release run yet. One `SIGNOFF_ARGS=--record make signoff` from an empty build
-  folder on a clean clone must build and sign off all three levels, and `signoff run --release`
-  must pass on each. Run 010 signed off the speed grade from a build folder that was built in
-  passes, and our own checks on its database were run by hand with `make signoff`'s commands.
-- The release run must also show release 1.0's final netlist and DEF byte-equal to run 008's. Run
-  010 showed it with the variable flow, on a build folder that was rebuilt in steps.
-
+- Hold at FF has 13.5 ps in the speed grade. Its ECO stage repairs hold to 15 ps on extracted
+  parasitics, and rerouting its 63 buffers took 1.5 ps back. A 20 ps margin was tried in run 010
+  and cost 16 ps of setup, so the speed grade keeps 15 ps.
 - Hold at FF has 13.5 ps in release 1.1 and 13.1 ps in release 1.0. Every endpoint under 15 ps was
   repaired to 15 ps on extracted parasitics in release 1.0, and the ECO left those endpoints as
   they were. The top must leave room for the few ps of hold that a block loses at the top.
@@ -181,11 +177,11 @@ times, the worst paths and the views.
   sign-off's equivalence, although no RTL there changed (verification document, Release 1.1).
 - DRC ran on 41 of the die's 204 windows, as the sign-off command draws them. ASAP7 has no LVS
   deck, so LVS traced metal to the pins. The rtl check rests 51 of 14,295 compare points (syndrome
-  registers) on 20,000 random cycles, in both releases.
+  registers) on 20,000 random cycles, in every level.
 - Timing and power through the register files are estimates. Timing rests on their typical-only
   views. Power adds the specification's per-macro figures (11.0 mW) to those views' 50.6 mW and
   so counts part of the register files' power twice. The chip top should budget the whole 73.8 mW
-  per lane (integration notes, Power).
+  per lane for fec_rx and 79.0 mW for fec_rx_1000 (integration notes, Power).
 - Shift-mode output setup in the standalone SDCs reads 26 to 52 ps better than sign-off with the
   kit Liberty, whose clock-gate arc leaves the gated registers unclocked with scan_en at 1
   (integration notes, Views).
@@ -198,7 +194,9 @@ times, the worst paths and the views.
 ## Hand-off views
 
 `make eco1-views` writes every view of the release 1.1 database into build/eco1/views, and
-`make views` those of release 1.0 into build/route/views. `make signoff` runs both: the GDS with
+`make views` those of release 1.0 into build/route/views, and `make fec_rx_1000-views` those of the
+speed grade into build/fec_rx_1000/route/views, each Liberty corner in a session of its own.
+`make signoff` runs all three: the GDS with
 the register files as empty cells, the LEF abstract (pins on M4 in bit order, every layer
 obstructed over the keep-out, VDD and VSS on M9), the netlist without filler and tap cells, SPEF
 and a Liberty timing model for the slow, typical and fast corners, a standalone SDC for each mode
@@ -239,11 +237,13 @@ databases: slice sites, floorplan and keep-out, SLVT share, four-state reset sim
 netlists, scan flush through all 16 chains, the saturation test and the views' checks, each also on
 a bad input where it has one. It ends with the hold-buffer and clock-group reports and the
 pictures. `SIGNOFF_ARGS=--record make signoff` renews runs/signoff.csv. Its phases keep the threads
-in use within 15 (runs, run 010, Time budget), and from the times of runs 009 and 010 the whole run
-should take about 3.7 hours. A stage reruns only when the content of one of its inputs changed. On this
-machine (15 cores) run 009 took 139 minutes from an empty build folder: release 1.0 to its
-views 86, the ECO with its views 32 (with release 1.0's sign-off beside it), release 1.1's sign-off
-12, and our own checks and reports 9. Another machine may take half as long again.
+in use within 15 (runs, run 010, Time budget). A stage reruns only when the content of one of its
+inputs changed. On this machine (15 cores, 48 GB) run 011 took 135.5 minutes from an empty build
+folder: both placements 9, release 1.0 to its views 40, the ECO with its views 15 (with release
+1.0's sign-off beside it, 20), the speed grade to its views 54 (with release 1.1's sign-off and our
+own checks of both beside it), and the speed grade's sign-off and own checks 11. Run 009 took 86
+minutes for release 1.0 to its views on the same scripts, so the same machine can take half as
+long again, and the estimate from those slower times was 3.7 hours.
 
 `make fec_rx_1000-TARGET` runs any of these flow, view and check targets on the speed grade, in
 build/fec_rx_1000, with its SDC, synthesis period and settings (7 threads to placement, 8 after):
