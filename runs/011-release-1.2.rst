@@ -173,6 +173,12 @@ The run took 135.5 minutes, against the 3.7 hours estimated from run 009's times
 on the same scripts and the same result. It is well under the four and a half hours that allow
 one run for the release.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 1ff56ad, which carries this record, with an empty HOME
+passed its 22 steps in 12 min 9 s, with nothing else running.
+
 Not checked
 -----------
 

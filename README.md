@@ -272,5 +272,6 @@ design and bench checks on the patched copy, the patched model's self-test and t
 through placement (global placement without timing drive, to keep CI short) with the syntheses of
 the ECO level and of the speed grade beside it, runs `signoff run --early` on both synthesized
 netlists and on the placed database, and runs our own floorplan, cell, reset and scan checks, each
-also on a bad input that must fail. On a clean clone of commit 10de12e it passed 22 steps in 18 min
-32 s, with the speed grade's detailed routing running beside it.
+also on a bad input that must fail. On a clean clone of commit 1ff56ad with an empty HOME it passed
+22 steps in 12 min 9 s on an idle machine (18 min 32 s on commit 10de12e, with a detailed route
+beside it).
