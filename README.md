@@ -116,8 +116,9 @@ Its record (runs, run 010) gives each attempt and what it gained:
 ## Release 1.1
 
 Release 1.1 is run 009 on commit cf24990. The only script change after it is the make target of
-one own check (commit 5805e4e, see Status), and the commit that carries the records is tagged
-v1.1. Its record (runs, run 009) gives the ECO stage's own lines, the frozen figures, the stage
+one own check (commit 5805e4e; runs, run 009), and the commit that carries the records is tagged
+v1.1. Run 011 rebuilt it with the release 1.2 scripts, and its final netlist and DEF are
+byte-equal to run 009's. Its record (runs, run 009) gives the ECO stage's own lines, the frozen figures, the stage
 times and the figures against run 008. For the chip top only the counters' function changed. The six event counters saturate at 2^32 - 1 instead of wrapping, and hold there until a
 read and clear or a reset (specification, Counters). Outline, pins, pin order, placement, clock
 tree and the LEF abstract are those of release 1.0: sign-off's frozen check found no change to
@@ -156,9 +157,10 @@ and scripts stay as they are:
 ## Release 1.0
 
 Release 1.0 is run 008 on commit aec289d, tagged v1.0, and stays buildable: `make final` still
-rebuilds its database from the locked RTL and its scripts, which changed since in comments only
-(the release 1.0 netlist of run 009 equals run 008's byte for byte), and run 009 rebuilt and
-signed it off again (the release 1.0 column above). Its record (runs, run 008) gives the stage
+rebuilds its database from the locked RTL and its scripts. These changed since in comments, and
+in the make variables of release 1.2, whose defaults are release 1.0's. The release 1.0 netlist
+and DEF of runs 009 and 011 equal run 008's byte for byte, and run 011 rebuilt and signed it off
+again (the release 1.0 column above). Its record (runs, run 008) gives the stage
 times, the worst paths and the views.
 
 ## What is open
