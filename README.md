@@ -4,7 +4,8 @@ fec_rx is the zipper-code FEC receive decoder of one 120 Gb/s optical lane. It t
 hard-decision row per clock from the lane DSP, decodes extended BCH(256,239) components in a
 sliding window of 36 rows with five syndrome decoders, and sends 111 corrected payload bits per
 row to the host-side RS encoder. It runs on one 937.5 MHz clock on ASAP7 and is hardened as one
-flat block of about 55,000 cells and ten fakeregfile macros.
+flat block of about 55,000 cells and ten fakeregfile macros. Its speed grade fec_rx_1000 (release
+1.2) is the same block with saturating counters, closed at 1000 MHz on the same outline and pins.
 
 ![fec_rx floorplan](doc/layout.png)
 
