@@ -40,6 +40,8 @@ picture:
 include flow/route.mk
 include flow/eco1.mk
 include flow/fec_rx_1000.mk
+include flow/fec_rx_1000b.mk
+include flow/eco2.mk
 
 # hand-off views of a routed build folder ($(1)) with its scan chain file ($(2)), each checked
 # The three corner sessions run side by side on one thread each. A session that stops short of its

@@ -75,8 +75,9 @@ start flag until the next reset. Its reply carries the addressed register's valu
 its address field must be 8 or less.
 
 These accesses are refused: a write to a read-only register, a read and clear of a register that is
-not a counter, any access to an address above 8, a stream start after the first row, an undefined
-op, and a schedule or enable write that makes the schedule illegal.
+not a counter, any access to an address above 8 other than a read of register 9 in
+fec_rx_1000b-eco2, a stream start after the first row or at an address above 8, an undefined op,
+and a schedule or enable write that makes the schedule illegal.
 
 Registers
 ---------
@@ -93,7 +94,13 @@ address      name        access contents
 6            tag         rc     bank reads with a tag mismatch
 7            rows        rc     rows taken in
 8            status      ro     bits 3:0 E (5), bit 8 stream start flag
+9            revision    ro     bits 15:8 base revision 0x0B, bits 7:0 metal revision 0x01
+                                (fec_rx_1000b-eco2 only)
 ============ =========== ====== ==================================================================
+
+Register 9 exists from the metal revision fec_rx_1000b-eco2 on, where a read returns 0x0B01. Every
+earlier release, fec_rx_1000b included, refuses address 9, so firmware tells the parts apart by
+reading it. A write, a read and clear and a stream start at address 9 are refused in every release.
 
 Bits above those listed read as zero and are ignored on a write. The legality rule looks only at
 enabled decoders, so a disabled decoder may hold any position from 0 to 63, and it reads nothing. The counters are 32 bits wide and

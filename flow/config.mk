@@ -22,7 +22,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
 export CORNER       = WC
 export ASAP7_USE_VT = LVT SLVT
 
-# mapping at size: no stock adder map, ABC alone maps the logic against the period
+# Mapping: no stock adder map, and ABC maps the logic for delay. The flow's ABC script reads no
+# clock period, so ABC_CLOCK_PERIOD_IN_PS is passed on but gives the same netlist at 1000 and
+# 1066.667 ps (run 010).
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA      ?= 0

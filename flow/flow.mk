@@ -66,13 +66,15 @@ flow_input_placed    := stitch.odb
 flow_files_floorplan := $(FEC_SDC)
 flow_files_global    := $(FEC_SDC)
 flow_files_placed    := $(FEC_SDC)
+flow_files_stitch    := flow/spares.tcl
 
 $(FLOW_STAMPS)/out/%.md5: $(FLOW_BUILD)/% flow-force
 	@mkdir -p $(dir $@)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
 # the settings lines that a stage's script or the shared set-up names, and the CI switch
-flow_settings_of = (grep -oh 'settings([a-z_]*)' $(FLOW_ROOT)/flow/$(1).tcl $(FLOW_ROOT)/flow/setup.tcl | sort -u | \
+flow_settings_of = (grep -oh 'settings([a-z_]*)' $(FLOW_ROOT)/flow/$(1).tcl $(FLOW_ROOT)/flow/setup.tcl \
+    $(addprefix $(FLOW_ROOT)/,$(filter %.tcl,$(flow_files_$(1)))) | sort -u | \
     while read -r name; do grep -hF "set $$name " $(FLOW_ROOT)/flow/settings.tcl $(addprefix $(FLOW_ROOT)/,$(FLOW_SETTINGS)); done; \
     echo "FLOW_GPL_TIMING_DRIVEN=$$FLOW_GPL_TIMING_DRIVEN")
 

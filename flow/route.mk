@@ -119,3 +119,21 @@ check-floorplan-routed-test: $(ROUTE_BUILD)/6_final.odb
 	cd $(FLOW_ROOT) && ! FLOORPLAN_DB=$(ROUTE_BUILD)/bad_wire.odb FLOORPLAN_TMP=$(ROUTE_BUILD) \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(ROUTE_BUILD)/log/check_floorplan_wire.log 2>&1
 	grep 'keep-out: signal wire at' $(ROUTE_BUILD)/log/check_floorplan_wire.log
+
+# spare-cell clusters on the final database, and the check seen failing on a database without
+# spares (the level's global placement) and on a spare gate with an input off its tie net
+.PHONY: check-spares check-spares-test
+check-spares: $(ROUTE_BUILD)/6_final.odb
+	cd $(FLOW_ROOT) && SPARES_DB=$< $(OPENROAD) -no_init -exit scripts/check_spares.tcl
+
+check-spares-test: $(ROUTE_BUILD)/6_final.odb
+	@mkdir -p $(ROUTE_BUILD)/log
+	cd $(FLOW_ROOT) && ! SPARES_DB=$(FLOW_BUILD)/global.odb $(OPENROAD) -no_init -exit scripts/check_spares.tcl \
+	    > $(ROUTE_BUILD)/log/check_spares_none.log 2>&1
+	grep 'FAIL: no spare clusters' $(ROUTE_BUILD)/log/check_spares_none.log
+	cd $(FLOW_ROOT) && SPARES_DB=$< BAD_DB=$(ROUTE_BUILD)/bad_spares.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/spares_untied.tcl
+	cd $(FLOW_ROOT) && ! SPARES_DB=$(ROUTE_BUILD)/bad_spares.odb $(OPENROAD) -no_init -exit scripts/check_spares.tcl \
+	    > $(ROUTE_BUILD)/log/check_spares_untied.log 2>&1
+	grep 'FAIL: spare_0_nand2_0: dont_touch 1, 1 of 2 inputs on spare_0_low' $(ROUTE_BUILD)/log/check_spares_untied.log
+	rm -f $(ROUTE_BUILD)/bad_spares.odb

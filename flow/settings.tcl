@@ -67,6 +67,18 @@ set settings(place_density) 0.62
 set settings(gpl_timing_driven) 1
 set settings(setup_margin) 0
 
+# Spare cells: clusters of one cell of each type on a grid of this pitch (um; 0 leaves them out),
+# every standard cell within reach (um) of one after global placement, one cluster beside the
+# registers matched by spare_near, and the cluster's rows of cells
+set settings(spare_pitch) 0
+set settings(spare_reach) 11
+set settings(spare_cells) {
+    inv_0 INVx1 inv_1 INVx1 buf BUFx2 nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
+    aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x2 flop SDFHx1 tie TIELOx1
+}
+set settings(spare_rows) {{flop} {xor2 aoi22 tie} {oai22 nand2_0 nand2_1} {nor2_0 nor2_1 inv_0 inv_1 buf}}
+set settings(spare_near) {^u_control\.(?:refused_q|value_q)}
+
 # ---- clock tree, routing and finishing (build/route) ----
 
 # run

@@ -9,8 +9,8 @@ if {[info exists ::env(FLOW_BUILD)]} {
 source $flow_root/flow/settings.tcl
 
 # level: settings overlay and functional constraints, fec_rx's by default
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $flow_root/$::env(FLOW_SETTINGS)
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach overlay $::env(FLOW_SETTINGS) { source $flow_root/$overlay }
 }
 set flow_sdc constraints/fec_rx_func.sdc
 if {[info exists ::env(FEC_SDC)] && $::env(FEC_SDC) ne ""} {

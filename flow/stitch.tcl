@@ -7,6 +7,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $settings(scan_chains)
 
+if {$settings(spare_pitch) > 0} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }

@@ -27,8 +27,8 @@ foreach name {FLOORPLAN_DB} {
 }
 set settings_file [expr {[info exists ::env(FLOORPLAN_SETTINGS)] ? $::env(FLOORPLAN_SETTINGS) : "$root/flow/settings.tcl"}]
 set stitched [expr {[info exists ::env(FLOORPLAN_STITCHED)] && $::env(FLOORPLAN_STITCHED)}]
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    lappend settings_file $root/$::env(FLOW_SETTINGS)
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach overlay $::env(FLOW_SETTINGS) { lappend settings_file $root/$overlay }
 }
 if {[catch {foreach file $settings_file { source $file }} message] || [catch {read_db $::env(FLOORPLAN_DB)} message]} {
     puts "FAIL: $message"

@@ -52,19 +52,36 @@ step saturation-fails-on-bad-input make check-saturation-test
 # release 1.2: the speed grade's design file and bench
 step fec_rx_1000-function bash -c 'make fec_rx_1000-design && signoff_partial fec_rx_1000 build/ci/fec_rx_1000-function.signoff --only lock,design,bench --out build/signoff/fec_rx_1000-function'
 
-# Flow through placement in its own build folder, with the syntheses of the ECO level and of the
-# speed grade beside it. Timing-driven global placement took 12 minutes in run 008, so CI places
+# release 1.3: the tape-out part's design file and bench, and the ECO level's sources, bench, model
+# self-test and revision register
+step fec_rx_1000b-function bash -c 'make fec_rx_1000b-design && signoff_partial fec_rx_1000b build/ci/fec_rx_1000b-function.signoff --only lock,design,bench --out build/signoff/fec_rx_1000b-function'
+step eco2-function bash -c 'make eco2-design && signoff_partial fec_rx_1000b_eco2 build/ci/eco2-function.signoff --only lock,design,bench --out build/signoff/eco2-function'
+step eco2-model-test python3 build/fec_rx_1000b_eco2/src/model/test_model.py
+step eco2-cases-current bash -c 'rm -rf build/ci/eco2-cases && cp -r build/fec_rx_1000b_eco2/src build/ci/eco2-cases && cd build/ci/eco2-cases && python3 model/gen_cases.py && diff -r tests/cases ../../fec_rx_1000b_eco2/src/tests/cases'
+step revision make check-revision
+step revision-fails-on-bad-input make check-revision-test
+
+# Flow through placement in its own build folder, with the syntheses of the ECO levels and of the
+# speed grades beside it. Timing-driven global placement took 12 minutes in run 008, so CI places
 # without it and leaves timing to the repair at placement.
 ci_flow="FLOW_BUILD=$PWD/build/ci/flow FLOW_GPL_TIMING_DRIVEN=0"
 make eco1-synth > build/ci/eco1-synth.log 2>&1 &
 eco1_synth=$!
 make fec_rx_1000-synth > build/ci/fec_rx_1000-synth.log 2>&1 &
 fec_rx_1000_synth=$!
+make fec_rx_1000b-synth > build/ci/fec_rx_1000b-synth.log 2>&1 &
+fec_rx_1000b_synth=$!
+make eco2-synth > build/ci/eco2-synth.log 2>&1 &
+eco2_synth=$!
 step place make place $ci_flow
 step eco1-synth wait $eco1_synth
 step fec_rx_1000-synth wait $fec_rx_1000_synth
+step fec_rx_1000b-synth wait $fec_rx_1000b_synth
+step eco2-synth wait $eco2_synth
 step eco1-early signoff_partial fec_rx_eco1 build/ci/eco1-early.signoff --early build/eco1/synth/synth.v --out build/signoff/eco1-early
 step fec_rx_1000-early signoff_partial fec_rx_1000 build/ci/fec_rx_1000-early.signoff --early build/fec_rx_1000/flow/synth.v --out build/signoff/fec_rx_1000-early
+step fec_rx_1000b-early signoff_partial fec_rx_1000b build/ci/fec_rx_1000b-early.signoff --early build/fec_rx_1000b/flow/synth.v --out build/signoff/fec_rx_1000b-early
+step eco2-early signoff_partial fec_rx_1000b_eco2 build/ci/eco2-early.signoff --early build/fec_rx_1000b_eco2/synth/synth.v --out build/signoff/eco2-early
 step early signoff_partial fec_rx build/ci/early.signoff --early build/ci/flow/placed.odb --out build/signoff/early
 step floorplan make check-floorplan $ci_flow
 step floorplan-fails-on-bad-input make check-floorplan-test $ci_flow

@@ -7,7 +7,10 @@ release 1.0 synthesized netlist with the fan-in cones of the 192 counter registe
 synthesis of the patched RTL. The copied cones read the release 1.0 registers and ports of the
 same names, and the release 1.0 cones that nothing else reads are swept.
 
-usage: python3 scripts/eco1_synth_netlist.py RELEASE_SYNTH PATCHED_SYNTH OUTPUT
+The metal ECO of fec_rx_1000b-eco2 takes the same netlist for the reply registers that it changes,
+with their pattern, count and a prefix for the copied cells given after the output.
+
+usage: python3 scripts/eco1_synth_netlist.py RELEASE_SYNTH PATCHED_SYNTH OUTPUT [PATTERN COUNT PREFIX]
 """
 
 import re
@@ -15,6 +18,12 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 COUNTER = re.compile(r"^\\u_control\.counter_q\[(\d+)\]\$")
+COUNT = 192
+PREFIX = "\\eco1_synth."
+if len(sys.argv) == 7:
+    COUNTER = re.compile(sys.argv[4])
+    COUNT = int(sys.argv[5])
+    PREFIX = "\\" + sys.argv[6] + "."
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
@@ -69,9 +78,10 @@ class Netlist:
         for name in self.cells:
             match = COUNTER.match(name)
             if match:
-                found[int(match.group(1))] = name
-        if sorted(found) != list(range(192)):
-            fail(f"found {len(found)} counter registers, expected 192")
+                key = match.group(1)
+                found[int(key) if key.isdigit() else key] = name
+        if len(found) != COUNT:
+            fail(f"found {len(found)} registers matching {COUNTER.pattern}, expected {COUNT}")
         return found
 
     def register(self, name):
@@ -94,7 +104,10 @@ release_counters = release.counters()
 patched_counters = patched.counters()
 cone = {}
 boundary = {}
-pending = [patched.cells[patched_counters[index]][1]["D"] for index in range(192)]
+keys = sorted(release_counters)
+if keys != sorted(patched_counters):
+    fail("the two netlists match different registers")
+pending = [patched.cells[patched_counters[key]][1]["D"] for key in keys]
 seen = set()
 while pending:
     net = pending.pop()
@@ -125,7 +138,7 @@ while pending:
 def copied(net):
     if net in boundary:
         return boundary[net]
-    return "\\eco1_synth." + net.lstrip("\\").strip()
+    return PREFIX + net.lstrip("\\").strip()
 
 
 def shown(net):
@@ -134,14 +147,14 @@ def shown(net):
 
 # release 1.0 cells, with the counters' D pins on the copied cones
 cells = dict(release.cells)
-for index in range(192):
-    name = release_counters[index]
+for key in keys:
+    name = release_counters[key]
     cell_type, connections = cells[name]
     connections = dict(connections)
-    connections["D"] = copied(patched.cells[patched_counters[index]][1]["D"])
+    connections["D"] = copied(patched.cells[patched_counters[key]][1]["D"])
     cells[name] = (cell_type, connections)
 for cell, (cell_type, connections) in cone.items():
-    cells["\\eco1_synth." + cell.lstrip("\\").strip()] = (cell_type, {pin: copied(net) for pin, net in connections.items()})
+    cells[PREFIX + cell.lstrip("\\").strip()] = (cell_type, {pin: copied(net) for pin, net in connections.items()})
 
 # dead logic swept, until nothing is left to remove
 while True:
@@ -160,7 +173,7 @@ while True:
 
 new_nets = set()
 for cell_type, connections in cells.values():
-    new_nets.update(net for net in connections.values() if net.startswith("\\eco1_synth."))
+    new_nets.update(net for net in connections.values() if net.startswith(PREFIX))
 header = release.text[:release.text.index(");") + 2]
 declarations = re.findall(r"^\s*(?:input|output|wire)\s+.*?;$", release.text, re.M)
 with open(output, "w") as stream:

@@ -58,28 +58,35 @@ run_signoff() {
   grep -Eq "^SIGNOFF (PASS|OPEN)" "build/signoff_run/$out.out"
 }
 
-# Threads: release 1.0 places on 8 and routes on 12, the ECO stage takes 12, and the speed grade
-# places on 7 and routes on 8. The phases below keep each pair within the 15 cores.
+# Threads: release 1.0 places on 8 and routes on 12, its ECO stage takes 12, the speed grade places
+# on 7 and routes on 8, fec_rx_1000b places and routes on 7, and its ECO stage takes 8. Each phase
+# keeps within the 15 cores, and no two detailed routes run together, since each takes about 20 GB.
 
-# release 1.0 placement beside the speed grade's, and the ECO level's synthesis
+# release 1.0 placement beside the speed grade's, and the ECO levels' syntheses
 background eco1-synth make eco1-design eco1-synth
+background eco2-synth make eco2-design eco2-synth FLOW_CORES=1
 background fec_rx_1000-place make fec_rx_1000-design fec_rx_1000-place
 step place make place
 collect eco1-synth
+collect eco2-synth
 collect fec_rx_1000-place
 step eco1-netlist make eco1-synth-netlist
+
+# release 1.0 back end, with fec_rx_1000b's synthesis and floorplan beside it
+background fec_rx_1000b-floorplan make fec_rx_1000b-design fec_rx_1000b-flow-slices
 step final make final gds views
+collect fec_rx_1000b-floorplan
 
 # release 1.0 sign-off beside the ECO stage
 background command run_signoff fec_rx command -j 3
 step eco1 make eco1 eco1-gds eco1-views
 collect command
 
-# the speed grade's back end beside the ECO level's sign-off and our own checks of both
+# the speed grade's back end beside fec_rx_1000b's placement, then the ECO level's sign-off and our
+# own checks of releases 1.0 and 1.1
 background fec_rx_1000-final make fec_rx_1000-final fec_rx_1000-gds fec_rx_1000-views
-step command-eco1 run_signoff fec_rx_eco1 command-eco1 -j 4
-
-# our own checks on the release 1.0 database and netlists
+step fec_rx_1000b-place make fec_rx_1000b-place
+background command-eco1 run_signoff fec_rx_eco1 command-eco1 -j 4
 step views-fail-on-bad-input make check-views-test
 step slices make check-slices
 step slices-fail-on-bad-input make check-slices-test
@@ -89,8 +96,6 @@ step cells bash -c 'CELLS_INPUT=build/route/6_final.odb openroad -no_init -exit 
 step reset-sim bash scripts/reset_sim.sh build/flow/synth.v
 step reset-sim-final bash scripts/reset_sim.sh build/route/6_final.v
 step scan-flush bash scripts/scan_flush.sh build/route/6_final.odb build/route/scan_chains.tsv
-
-# the same on the ECO database and netlists, and the counters' saturation
 step eco1-slices bash -c 'SLICES_DB=build/eco1/6_final.odb SLICES_SITES=build/flow/slice_sites.tsv openroad -no_init -exit scripts/check_slices.tcl'
 step eco1-floorplan bash -c 'FLOORPLAN_DB=build/eco1/6_final.odb FLOORPLAN_STITCHED=1 FLOORPLAN_TMP=build/eco1 openroad -no_init -exit scripts/check_floorplan.tcl'
 step eco1-cells bash -c 'CELLS_INPUT=build/eco1/6_final.odb openroad -no_init -exit scripts/check_cells.tcl'
@@ -99,16 +104,13 @@ step eco1-reset-sim-final bash scripts/reset_sim.sh build/eco1/6_final.v
 step eco1-scan-flush bash scripts/scan_flush.sh build/eco1/6_final.odb build/route/scan_chains.tsv
 step saturation make check-saturation
 step saturation-fails-on-bad-input make check-saturation-test
-
-# reports for the run records: hold buffers by class, clock latency by sink group, layout picture
-step hold-buffers make report-hold-buffers
-step clock-groups make report-clock-groups
-step picture make picture PICTURE_DB=build/route/6_final.odb
-
-# the speed grade: sign-off, then our own checks on its database and netlists. Its slices are held
-# to release 1.0's sites, and its saturation test and model self-test run on its own patched copy.
 collect fec_rx_1000-final
-step command-fec_rx_1000 run_signoff fec_rx_1000 command-fec_rx_1000 -j 8
+collect command-eco1
+
+# fec_rx_1000b's back end beside the speed grade's sign-off, our own checks of the speed grade and
+# the reports for the run records (hold buffers by class, clock latency by sink group, pictures)
+background fec_rx_1000b-final make fec_rx_1000b-final fec_rx_1000b-gds fec_rx_1000b-views
+background command-fec_rx_1000 run_signoff fec_rx_1000 command-fec_rx_1000 -j 4
 step fec_rx_1000-slice-sites cmp build/flow/slice_sites.tsv build/fec_rx_1000/flow/slice_sites.tsv
 step fec_rx_1000-slices bash -c 'SLICES_DB=build/fec_rx_1000/route/6_final.odb SLICES_SITES=build/flow/slice_sites.tsv openroad -no_init -exit scripts/check_slices.tcl'
 step fec_rx_1000-floorplan bash -c 'FLOORPLAN_DB=build/fec_rx_1000/route/6_final.odb FLOORPLAN_STITCHED=1 FLOORPLAN_TMP=build/fec_rx_1000/route FLOW_SETTINGS=flow/fec_rx_1000.tcl openroad -no_init -exit scripts/check_floorplan.tcl'
@@ -118,9 +120,48 @@ step fec_rx_1000-reset-sim-final bash scripts/reset_sim.sh build/fec_rx_1000/rou
 step fec_rx_1000-scan-flush bash scripts/scan_flush.sh build/fec_rx_1000/route/6_final.odb build/fec_rx_1000/route/scan_chains.tsv
 step fec_rx_1000-model-test python3 build/fec_rx_1000/src/model/test_model.py
 step fec_rx_1000-saturation bash scripts/check_saturation.sh build/fec_rx_1000/src/rtl
+step hold-buffers make report-hold-buffers
+step clock-groups make report-clock-groups
+step picture make picture PICTURE_DB=build/route/6_final.odb
 step fec_rx_1000-hold-buffers make fec_rx_1000-report-hold-buffers
 step fec_rx_1000-clock-groups make fec_rx_1000-report-clock-groups
 step fec_rx_1000-picture make picture PICTURE_DB=build/fec_rx_1000/route/6_final.odb PICTURE_BUILD=build/fec_rx_1000/picture PICTURE_PNG=doc/layout_1000.png
+collect fec_rx_1000b-final
+collect command-fec_rx_1000
+
+# the metal ECO beside fec_rx_1000b's sign-off
+background command-fec_rx_1000b run_signoff fec_rx_1000b command-fec_rx_1000b -j 7
+step eco2 make eco2 eco2-gds eco2-views eco2-layers eco2-synth-netlist
+collect command-fec_rx_1000b
+
+# the ECO level's sign-off beside our own checks of fec_rx_1000b and its ECO level. The slices of
+# both are held to release 1.0's sites, and the spares are checked on both databases.
+background command-eco2 run_signoff fec_rx_1000b_eco2 command-eco2 -j 8
+G1000B="FLOW_SETTINGS='flow/fec_rx_1000.tcl flow/fec_rx_1000b.tcl'"
+step fec_rx_1000b-slice-sites cmp build/flow/slice_sites.tsv build/fec_rx_1000b/flow/slice_sites.tsv
+step fec_rx_1000b-slices bash -c 'SLICES_DB=build/fec_rx_1000b/route/6_final.odb SLICES_SITES=build/flow/slice_sites.tsv openroad -no_init -exit scripts/check_slices.tcl'
+step fec_rx_1000b-floorplan bash -c "FLOORPLAN_DB=build/fec_rx_1000b/route/6_final.odb FLOORPLAN_STITCHED=1 FLOORPLAN_TMP=build/fec_rx_1000b/route $G1000B openroad -no_init -exit scripts/check_floorplan.tcl"
+step fec_rx_1000b-cells bash -c 'CELLS_INPUT=build/fec_rx_1000b/route/6_final.odb openroad -no_init -exit scripts/check_cells.tcl'
+step fec_rx_1000b-spares make fec_rx_1000b-check-spares
+step fec_rx_1000b-spares-fail-on-bad-input make fec_rx_1000b-check-spares-test
+step fec_rx_1000b-reset-sim bash scripts/reset_sim.sh build/fec_rx_1000b/flow/synth.v
+step fec_rx_1000b-reset-sim-final bash scripts/reset_sim.sh build/fec_rx_1000b/route/6_final.v
+step fec_rx_1000b-scan-flush bash scripts/scan_flush.sh build/fec_rx_1000b/route/6_final.odb build/fec_rx_1000b/route/scan_chains.tsv
+step fec_rx_1000b-hold-buffers make fec_rx_1000b-report-hold-buffers
+step fec_rx_1000b-clock-groups make fec_rx_1000b-report-clock-groups
+step fec_rx_1000b-picture make picture PICTURE_DB=build/fec_rx_1000b/route/6_final.odb PICTURE_BUILD=build/fec_rx_1000b/picture PICTURE_PNG=doc/layout_1000b.png
+step eco2-slices bash -c 'SLICES_DB=build/fec_rx_1000b_eco2/6_final.odb SLICES_SITES=build/flow/slice_sites.tsv openroad -no_init -exit scripts/check_slices.tcl'
+step eco2-floorplan bash -c "FLOORPLAN_DB=build/fec_rx_1000b_eco2/6_final.odb FLOORPLAN_STITCHED=1 FLOORPLAN_TMP=build/fec_rx_1000b_eco2 $G1000B openroad -no_init -exit scripts/check_floorplan.tcl"
+step eco2-cells bash -c 'CELLS_INPUT=build/fec_rx_1000b_eco2/6_final.odb openroad -no_init -exit scripts/check_cells.tcl'
+step eco2-spares make eco2-check-spares
+step eco2-reset-sim bash scripts/reset_sim.sh build/fec_rx_1000b_eco2/synth/synth.v
+step eco2-reset-sim-final bash scripts/reset_sim.sh build/fec_rx_1000b_eco2/6_final.v
+step eco2-scan-flush bash scripts/scan_flush.sh build/fec_rx_1000b_eco2/6_final.odb build/fec_rx_1000b/route/scan_chains.tsv
+step eco2-model-test python3 build/fec_rx_1000b_eco2/src/model/test_model.py
+step eco2-saturation bash scripts/check_saturation.sh build/fec_rx_1000b_eco2/src/rtl
+step revision make check-revision
+step revision-fails-on-bad-input make check-revision-test
+collect command-eco2
 
 echo "signoff: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
