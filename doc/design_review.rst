@@ -5,7 +5,8 @@ The plan's review findings R1 to R9 were given with the plan, before design work
 of findings on the plan and the requirements added the cases S1 to S3. The plan of release 1.1,
 saturating counters as a functional ECO on the release 1.0 database, was reviewed the same way
 and gave E1 to E5, and the plan of release 1.2, the 1000 MHz speed grade fec_rx_1000, gave G1 to
-G5. Each row gives the failing
+G5. The plan of release 1.3, spare cells in fec_rx_1000b and a metal-only ECO on it, gave H1 to
+H5. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``+test`` case in tests/cases, and placement runs by their record in runs/.
 
@@ -185,3 +186,50 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
      - stage times and peak memory in run 010; the release run, run 011, built, signed off and
        checked all three levels in one make signoff in 135.5 minutes with at most 15 threads busy
        (19.4 GB peak for the speed grade's detailed route, 22.8 GB for the release 1.1 ECO)
+   * - H1
+     - A plain spare flop with D tied and on no chain puts about 55 flops without scan into
+       fec_rx_1000b, so the floorplan and scan check fails and the block is no longer full scan.
+     - serious
+     - The spare flop is a scan flop (SDFHx1) with D on the tie and SE on scan_en, created before
+       the chains are stitched, so it joins a chain like any other flop and keeps its place there
+       when an ECO uses it.
+     - floorplan and scan check (16 chains hold all 4,247 scan flops, the 77 spare flops among
+       them) and the scan flush through all 16 chains on fec_rx_1000b and on the ECO level (run
+       012, again in run 013); the spare check finds every spare flop's SE on scan_en and its SI and QN
+       on a chain
+   * - H2
+     - A stream start at address 9 would reply unrefused while the metal change left the stream
+       start flag clear, so rows before row 0 decode differently from the model and equivalence
+       fails at the flag.
+     - serious
+     - A stream start's address field stays 8 or less. Only a read of address 9 changes, and only
+       the reply's refused bit and data.
+     - make check-revision (tests/revision_tb.sv, 164 checks), seen failing on the release RTL, on
+       the release 1.1 RTL and on tests/cases/revision_accepts_start.patch; the config case of the
+       ECO level's copy; equiv of the ECO level (run 012)
+   * - H3
+     - The reply register's accept input shares its cone with the schedule write check (+20.6 ps),
+       and an x1 spare with a detour costs about as much at SS.
+     - moderate
+     - A cluster sits beside the reply registers. The planned join on the read leg of the accept
+       decode was tried and lost 70.7 ps at the schedule register (-50.2 ps), because the accept
+       net also drives the schedule and enable write enables, so the read leg lies on that path.
+       The term therefore joins the reply registers' own D nets, the refused bit through an AND
+       with its complement and data bits 0, 8, 9 and 11 through an OR, and the analysis rejects a
+       join that reaches any other register.
+     - setup at the reply registers' D pins, +150.4 ps before and +94.6 ps after the ECO, with the
+       worst path unchanged at +21.2 ps (run 012)
+   * - H4
+     - The finish stage removes the fence that holds wiring inside the release 1.0 abstract, so the
+       ECO's router may use the band outside it, and the views stop on such a shape.
+     - moderate
+     - The ECO stage puts the fence back for its routing session and removes it after.
+     - ``[[rebuilt]]`` of the ECO level: its LEF equals views/release-1.0/fec_rx.lef (runs 012 and
+       013)
+   * - H5
+     - Moving a dont_touch spare's input off its tie stops with an ODB error.
+     - moderate
+     - The ECO stage clears dont_touch on each spare that it uses and on nothing else, and holds the
+       tie net again after each edit.
+     - the ECO log lists the 22 spares used; the spare check on the ECO database finds the used
+       spares free and the 748 unused gates tied, open and dont_touch (run 012)

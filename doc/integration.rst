@@ -4,7 +4,62 @@ fec_rx integration notes
 fec_rx is hardened as one flat block, one instance per optical lane. These notes give what the chip
 top needs to place, connect, time and check it. The ports and their behaviour are in the interface
 document (fec_rx interface), and the code and pipeline in the specification. Every figure below is
-from run 008, the release 1.0 run, unless another run is named.
+from run 008, the release 1.0 run, unless another run is named. The part for tape-out is
+fec_rx_1000b (Release 1.3).
+
+Release 1.3: the tape-out part
+------------------------------
+
+fec_rx_1000b is the part to take to tape-out, at either clock. It has release 1.2's function and
+timing at 1000 MHz and carries spare cells, so that a fix found after tape-out is made in metal and
+vias alone. Every port budget is fixed in ps, not in a share of the period, so its sign-off at
+1000 MHz also bounds setup at 937.5 MHz, and hold does not depend on the period. It drops into the
+fec_rx site like the speed grade: outline, keep-out, macro sites, pins, pin order and slice sites
+are fec_rx's, and its LEF equals the committed release 1.0 abstract word for word. Take its views
+from build/fec_rx_1000b/route/views of ``make signoff``. The figures below are run 013's.
+
+==================================== ================ ================
+figure                               fec_rx_1000b     fec_rx_1000
+==================================== ================ ================
+setup at SS (1000 MHz)               +20.5 ps         +20.6 ps
+hold at FF / SS                      +9.6 / +34.3 ps  +13.5 / +36.0 ps
+mean clock arrival, SS, TT, FF       311.2, 233.1,    312.2, 234.5,
+                                     188.8 ps         190.1 ps
+port skew at SS                      14.8 ps          22.4 ps
+power, functional workload at SS     79.4 mW          79.0 mW
+static drop, VDD and VSS             0.79%, 0.84%     0.79%, 0.84%
+cells                                57,217           56,012
+==================================== ================ ================
+
+Spares. 77 clusters of 12 LVT cells lie over the standard-cell rows: two INVx1, BUFx2, two NAND2x1,
+two NOR2x1, AOI22x1, OAI22x1, XOR2x2, a scan flop SDFHx1 and a TIELOx1, 924 cells and 105.5 um2
+(1.5% of the cell area). They stand on a staggered 19 um grid, with more clusters in the narrow
+strips beside the macro columns, so that no standard cell lies more than 11.1 um from one. None is
+in the keep-out, a macro halo or a slice column, and one sits beside the control unit's reply
+registers (spare_17). Every spare input is tied low by its cluster's tie cell and every output is
+open, so a spare draws only leakage. The spare flops are ordinary scan flops on the 16 chains,
+clocked from clk, with D tied low. Their places on the chains are in the scan chain file of the
+views, and a test program that shifts the chains sees them like any other flop.
+
+A metal fix. The fix is written as a patch of the RTL and synthesized, and the new logic is mapped
+onto the spare types alone. Each new gate takes a free spare near the logic it joins, its inputs
+move off the tie, and only the changed nets are routed again. No cell, filler or tap moves or
+changes master, so the base layers (wells, implants, poly, the contacts and M1 of the cells) stay
+as they are. fec_rx_1000b-eco2 is the first such fix and changed these layers (run 013):
+V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. M1, V7, M8, V8 and M9 did not change, so that
+fix cuts 12 masks. A flop fix uses a spare flop in place on its chain, and the chain order
+stays as it is.
+
+Register 9. fec_rx_1000b-eco2 answers a read of address 9 with 0x0B01: the base revision 0x0B in
+bits 15:8 and the metal revision 0x01 in bits 7:0. fec_rx_1000b and every earlier release refuse
+that read, so firmware tells the parts apart by it: a refused reply means a part without the
+register, and the value gives the revision of one with it. A later metal revision raises bits 7:0.
+A write, a read and clear and a stream start at address 9 are refused in every release and change
+nothing (interface, Registers).
+
+The ECO level's figures equal fec_rx_1000b's except for these (run 013): setup at SS +21.2 ps,
+hold at FF +14.1 ps, power 79.4 mW. Its reply registers keep +94.6 ps of setup, and its LEF
+equals release 1.0's. Take its views from build/fec_rx_1000b_eco2/views.
 
 Release 1.1
 -----------

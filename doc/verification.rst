@@ -215,3 +215,46 @@ test (2,531 checks) and the model's self-test passed on the speed grade's copy.
 
 The speed grade's files.synth is its own whole synthesis, so the equivalence compares netlists of
 one mapping, unlike the ECO level's.
+
+
+Release 1.3: the tape-out part and its metal fix
+------------------------------------------------
+
+fec_rx_1000b has the function of release 1.2 and the same design file, written by
+``make fec_rx_1000b-design`` for its own copy of the patched RTL. Its spares add no function: their
+inputs are tied and their outputs open, and the sign-off command's equivalence and rtl checks
+passed with the spare flops in the netlist. The spare flops sit on the scan chains, so the scan
+flush shifts through them.
+
+fec_rx_1000b-eco2 adds register 9. eco/revision-register.patch changes the control unit's accept
+decode and read value, the model and its self-test, and the copy's config case, which mixes reads,
+writes, reads and clears and stream starts of address 9, and accesses to addresses 10 and 15, with
+its own beats before the first row and between rows (72 replies, 39 before). The register 9 beats
+go into config and not into a case of their own, because the sign-off command's design check allows
+twelve bench runs and the level keeps all twelve of the root's. Without register 9 the new config
+case fails at its first read of address 9 (clock 7), and without its beats it passes on the release
+1.1 RTL, so the failure comes from the new beats. Because the bench stops at its first mismatch,
+the later beats were not seen failing one by one.
+
+tests/revision_tb.sv is a unit bench of the control unit, written from the interface document. It
+reads register 9 (0x0B01, not refused), writes it, reads and clears it and sends it a stream start
+before the first row, all refused with data zero, then reads status, schedule, enable and the six
+counters to show that nothing changed, and that a stream start at address 0 is still accepted. It
+refuses reads of 10 and 15 and, after four row advances, repeats the refused accesses with every
+counter moving. It makes 164 checks. ``make check-revision-test`` shows it failing on the release
+1.2 RTL (10 failures, the reads of 9), on the release 1.1 copy and on
+tests/cases/revision_accepts_start.patch, which accepts a stream start at address 9 (4 failures).
+
+In runs 012 and 013 the ECO level's lock, design and bench checks passed with the twelve runs, coverage was
+100% of lines and branches, and the bench caught 28 of 30 mutants over all modules and 19 of 20 in
+control logic, with the same three survivors as release 1.2 (numbered 10, 11 and 107 in this draw).
+The ECO's files.synth is fec_rx_1000b's synthesis with the cones of refused_q and value_q bits 0,
+8, 9 and 11 from the synthesis of the patched RTL, as release 1.1 did for its counters, and the
+equivalence passed all six items against it. A whole resynthesis as files.synth was not tried.
+The rtl check compares the ECO's final netlist with the patched RTL and leaves the same 51 syndrome
+points as every release to 20,000 random cycles.
+
+scripts/eco2_points.py checks each join before the ECO places a gate. It simulates the control
+unit's 279 register cones on 8,192 vectors, a quarter of them reads of address 9, with the joins
+applied, and requires every register's next state to equal the start netlist's except the refused
+bit and the data bits of a read of address 9.

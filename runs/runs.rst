@@ -38,6 +38,20 @@ run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   are
                          sign-off                                            7,142 cells
 011 f84ff92    5, 55,526 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
                                                                              7,115 cells
+012 745144c    5, 55,526 sign-off   +20.5   0       +9.6     0         0     18,490 die,     1,005, 0.000  57,217
+                                                                             7,247 cells
+012 745144c    5, 56,110 ECO,       +21.2   0       +14.1    -         0     18,490 die,     not run       57,217
+                         sign-off                                            7,247 cells
+013 745144c    5, 55,412 sign-off   +34.9   0       +13.1    0         0     18,490 die,     1,005, 0.000  55,796
+                                                                             7,106 cells
+013 745144c    5, 55,582 ECO,       +31.9   0       +13.5    -         0     18,490 die,     1,005, 0.000  56,167
+                         sign-off                                            7,142 cells
+013 745144c    5, 55,526 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
+                                                                             7,115 cells
+013 745144c    5, 55,526 sign-off   +20.5   0       +9.6     0         0     18,490 die,     1,005, 0.000  57,217
+                                                                             7,247 cells
+013 745144c    5, 56,110 ECO,       +21.2   0       +14.1    -         0     18,490 die,     1,005, 0.000  57,217
+                         sign-off                                            7,247 cells
 === ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
 
 Run 003's slack is at global route, run 004's on extracted parasitics; its DRC count is the
@@ -54,7 +68,11 @@ global route, its second failed sign-off only on the abstract (rebuilt) and the 
 third passed. Its synthesized cell count is sign-off's (55,526, without the ten macros; the run 010
 record counts 55,536 with them). Run 011 is the release 1.2 run: one make signoff that built
 release 1.0 (first row, equal to run 008), the release 1.1 ECO (second row, equal to run 009's)
-and the speed grade at 1000 MHz (third row, equal to run 010's third pass). Each run that decided something has a record in this folder, named by its number.
+and the speed grade at 1000 MHz (third row, equal to run 010's third pass). Run 012 is the trial of fec_rx_1000b, the speed grade
+with spare cells (first row, with 924 spares among its cells), and of its metal ECO
+fec_rx_1000b-eco2 (second row; files.synth with 56,110 cells, slices not checked in the trial);
+both failed sign-off only on the record, as they had no row yet. Run 013 is the release 1.3 run:
+one make signoff that built all five levels, the first three equal to run 011's. Each run that decided something has a record in this folder, named by its number.
 
 RTL freeze
 ----------

@@ -47,3 +47,35 @@ fec_rx_1000,setup_slack_ns,0.020595
 fec_rx_1000,synth_cells,55526
 fec_rx_1000,timed_endpoints,18176
 fec_rx_1000,wire_length_um,389342
+fec_rx_1000b,bench_row_latency_cycles,42
+fec_rx_1000b,bench_rows_per_cycle,1
+fec_rx_1000b,bench_steady_end_ns,2708.5
+fec_rx_1000b,bench_steady_start_ns,47.5
+fec_rx_1000b,cell_area_um2,7247.05
+fec_rx_1000b,core_area_um2,17899.4
+fec_rx_1000b,die_area_um2,18490.4
+fec_rx_1000b,excepted_endpoints,0
+fec_rx_1000b,exceptions,2
+fec_rx_1000b,hold_slack_ns,0.009554
+fec_rx_1000b,period_ns,1
+fec_rx_1000b,power_mw,79.3559
+fec_rx_1000b,setup_slack_ns,0.020479
+fec_rx_1000b,synth_cells,55526
+fec_rx_1000b,timed_endpoints,18330
+fec_rx_1000b,wire_length_um,393136
+fec_rx_1000b-eco2,bench_row_latency_cycles,42
+fec_rx_1000b-eco2,bench_rows_per_cycle,1
+fec_rx_1000b-eco2,bench_steady_end_ns,2708.5
+fec_rx_1000b-eco2,bench_steady_start_ns,47.5
+fec_rx_1000b-eco2,cell_area_um2,7247.05
+fec_rx_1000b-eco2,core_area_um2,17899.4
+fec_rx_1000b-eco2,die_area_um2,18490.4
+fec_rx_1000b-eco2,excepted_endpoints,0
+fec_rx_1000b-eco2,exceptions,2
+fec_rx_1000b-eco2,hold_slack_ns,0.014075
+fec_rx_1000b-eco2,period_ns,1
+fec_rx_1000b-eco2,power_mw,79.3642
+fec_rx_1000b-eco2,setup_slack_ns,0.021216
+fec_rx_1000b-eco2,synth_cells,56110
+fec_rx_1000b-eco2,timed_endpoints,18330
+fec_rx_1000b-eco2,wire_length_um,393824

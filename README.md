@@ -5,7 +5,9 @@ hard-decision row per clock from the lane DSP, decodes extended BCH(256,239) com
 sliding window of 36 rows with five syndrome decoders, and sends 111 corrected payload bits per
 row to the host-side RS encoder. It runs on one 937.5 MHz clock on ASAP7 and is hardened as one
 flat block of about 55,000 cells and ten fakeregfile macros. Its speed grade fec_rx_1000 (release
-1.2) is the same block with saturating counters, closed at 1000 MHz on the same outline and pins.
+1.2) is the same block with saturating counters, closed at 1000 MHz on the same outline and pins,
+and fec_rx_1000b (release 1.3) is the speed grade with spare cells, the part for tape-out, with a
+first metal-only fix, fec_rx_1000b-eco2, that adds a revision register.
 
 ![fec_rx floorplan](doc/layout.png)
 
@@ -18,20 +20,38 @@ The eight virtual-buffer banks stand in two columns on the west with the syndrom
 them, the window fills the centre with the decoders around it, and the two delay-line macros stand
 on the east below the keep-out in the north-east corner. Unnamed gates take the unit of the cells
 they drive. The release 1.1 ECO adds 365 small gates beside their neighbours and moves nothing.
+doc/layout_1000b.png draws fec_rx_1000b the same way (run 013); its 77 spare clusters are among the
+grey cells.
+
+## Releases
+
+Each release is named by the commit of its release run. The repository carries no tags.
+
+| release | level | configuration | release run | commit of the run |
+|---|---|---|---|---|
+| 1.0 | fec_rx | signoff/fec_rx.toml | run 008 | aec289d |
+| 1.1 | fec_rx-eco1 | signoff/fec_rx_eco1.toml | run 009 | cf24990 |
+| 1.2 | fec_rx_1000 | signoff/fec_rx_1000.toml | run 011 | f84ff92 |
+| 1.3 | fec_rx_1000b, fec_rx_1000b-eco2 | signoff/fec_rx_1000b.toml, signoff/fec_rx_1000b_eco2.toml | run 013 | 745144c |
+
+Run 013 rebuilt releases 1.0 to 1.2 from the same commit, and their final netlists and DEFs equal
+run 011's byte for byte.
 
 ## Status
 
-Release 1.2 is signed off. Run 011 built all three levels from a clean clone of commit f84ff92
-with an empty build folder: release 1.0 from the locked RTL, the release 1.1 ECO on its routed
-database, and the speed grade fec_rx_1000, the release 1.1 function at 1000 MHz on the fec_rx
-outline and pins. Its `SIGNOFF_ARGS=--record make signoff` passed all 42 steps (the three builds,
-the three sign-off runs, our own checks on the three databases, the views and the reports) in
-135.5 minutes and read
+Release 1.3 is signed off. Run 013 built all five levels from a clean clone of commit
+745144c with an empty build folder: release 1.0 from the locked RTL, the release 1.1 ECO on
+its routed database, the speed grade fec_rx_1000, the tape-out part fec_rx_1000b with spare cells,
+and its metal-only ECO fec_rx_1000b-eco2. Its `SIGNOFF_ARGS=--record make signoff` passed all
+72 steps (the five builds, the five sign-off runs, our own checks on the five databases,
+the views and the reports) in 212.3 minutes and read
 
 ```
 SIGNOFF PASS fec_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS fec_rx-eco1: 30 passed; not applicable: antenna, levels, faults, record
 SIGNOFF PASS fec_rx_1000: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS fec_rx_1000b: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS fec_rx_1000b-eco2: 30 passed; not applicable: antenna, levels, faults, record
 ```
 
 `signoff run CONFIG --release` on the same build read
@@ -40,40 +60,96 @@ SIGNOFF PASS fec_rx_1000: 29 passed; not applicable: frozen, antenna, levels, fa
 SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS fec_rx-eco1: 31 passed; not applicable: antenna, levels, faults
 SIGNOFF PASS fec_rx_1000: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS fec_rx_1000b: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS fec_rx_1000b-eco2: 31 passed; not applicable: antenna, levels, faults
 ```
 
 signoff/pending is empty. The RTL of release 1.0 is frozen at commit 37aca50 and locked, and the
-outline at 160.758 x 115.020 um. Release 1.0's final netlist and DEF from run 011 are byte-equal to
-run 008's, and release 1.1's to run 009's.
+outline at 160.758 x 115.020 um. The final netlists and DEFs of releases 1.0 to 1.2 from run 013
+are byte-equal to run 011's.
 
-| target | specification | release 1.1, run 011 | release 1.0, run 011 | fec_rx_1000, run 011 |
-|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +31.9 ps, every mode and corner | +34.9 ps | +20.6 ps at 1000 MHz |
-| hold, 8 ps uncertainty | slack >= 0 | +13.5 ps at FF, +36.5 ps at SS | +13.1 ps at FF, +37.6 ps at SS | +13.5 ps at FF, +36.0 ps at SS |
-| clock pin slew at TT | at most 60 ps | 46.0 ps | 46.0 ps | 37.0 ps |
-| port registers against the mean clock arrival | within 5% of the period | 45.3 ps at SS (limit 53.3) | 45.4 ps at SS | 22.4 ps at SS (limit 50) |
-| die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same | the same, LEF equal to release 1.0's |
-| starting utilization outside the keep-out | 50% | 49.9% (release 1.0 placement) | 49.9% | 49.9% |
-| SLVT share | at most 25% of cells | 4.4% of 56,167 cells | 4.4% of 55,796 cells | 10.7% of 56,012 cells |
-| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS | 0.79% VDD, 0.84% VSS (goal 1.0%) |
-| slew, capacitance, fanout | Liberty limits | pass | pass | pass |
-| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same | the same |
-| keep-out | no cells, wires or supply metal | empty, all layers obstructed | the same | the same |
-| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | pass, the same | pass, the same |
-| throughput | one row per cycle | 1.0 rows per cycle (bench workload) | the same | the same |
-| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | the same | the same |
-| cells | about 50,000 | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,412 synthesized, 49,643 without buffers, 55,796 placed | 55,526 synthesized, 56,012 placed |
-| power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) | 73.8 mW, the same split | 79.0 mW at 1000 MHz (65.7 mW register files) |
+| target | specification | release 1.1 | release 1.0 | fec_rx_1000 | fec_rx_1000b | fec_rx_1000b-eco2 |
+|---|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +31.9 ps, every mode and corner | +34.9 ps | +20.6 ps at 1000 MHz | +20.5 ps at 1000 MHz | +21.2 ps at 1000 MHz |
+| hold, 8 ps uncertainty | slack >= 0 | +13.5 ps at FF, +36.5 ps at SS | +13.1 ps at FF, +37.6 ps at SS | +13.5 ps at FF, +36.0 ps at SS | +9.6 ps at FF, +34.3 ps at SS | +14.1 ps at FF, +35.2 ps at SS |
+| clock pin slew at TT | at most 60 ps | 46.0 ps | 46.0 ps | 37.0 ps | 37.0 ps | 37.0 ps |
+| port registers against the mean clock arrival | within 5% of the period | 45.3 ps at SS (limit 53.3) | 45.4 ps at SS | 22.4 ps at SS (limit 50) | 14.8 ps at SS (limit 50) | 14.4 ps at SS |
+| die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same | the same, LEF equal to release 1.0's | the same, LEF equal | the same, LEF equal |
+| starting utilization outside the keep-out | 50% | 49.9% (release 1.0 placement) | 49.9% | 49.9% | 50.6% with the spares | its base's |
+| SLVT share | at most 25% of cells | 4.4% of 56,167 cells | 4.4% of 55,796 cells | 10.7% of 56,012 cells | 10.4% of 57,217 cells | 10.4% of 57,217 cells |
+| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) |
+| slew, capacitance, fanout | Liberty limits | pass | pass | pass | pass | pass |
+| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same | the same | the same | the same |
+| keep-out | no cells, wires or supply metal | empty, all layers obstructed | the same | the same | the same | the same |
+| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | pass, the same | pass, the same | pass, the same | pass, the same |
+| throughput | one row per cycle | 1.0 rows per cycle (bench workload) | the same | the same | the same | the same |
+| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | the same | the same | the same | the same |
+| cells | about 50,000 | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,412 synthesized, 49,643 without buffers, 55,796 placed | 55,526 synthesized, 56,012 placed | 55,526 synthesized, 57,217 placed (924 spares) | 56,110 in files.synth, 57,217 placed (22 spares used) |
+| power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) | 73.8 mW, the same split | 79.0 mW at 1000 MHz (65.7 mW register files) | 79.4 mW at 1000 MHz (65.7 mW register files) | 79.4 mW |
 
-Verification (model, cases, bench, coverage, mutants and the saturation test) is described in the
-verification document (fec_rx verification), and what the chip top needs in the integration notes.
+Every figure in the table is run 013's. Verification (model, cases, bench, coverage, mutants, the
+saturation test and the revision test) is described in the verification document (fec_rx
+verification), and what the chip top needs in the integration notes.
+
+## Release 1.3
+
+Release 1.3 builds the part for tape-out, fec_rx_1000b, with spare cells by plan, and proves them
+with one metal-only functional ECO, fec_rx_1000b-eco2, signed off with the base layers frozen. A
+fix found after tape-out then costs the metal and via masks that it changes, not a full mask set.
+What the chip top needs (the part, the spare plan, how a metal fix is made and which masks it cuts,
+and register 9 for firmware) is in the integration notes (Release 1.3: the tape-out part). The run
+records are runs 012 (the trial) and 013 (the release run).
+
+fec_rx_1000b is release 1.2's function, SDC and settings, built again from synthesis with spare
+insertion on (flow/fec_rx_1000b.tcl over flow/fec_rx_1000.tcl). Every port budget is fixed in ps,
+so its sign-off at 1000 MHz bounds setup at 937.5 MHz, and hold does not depend on the period: it
+serves either clock.
+
+- flow/spares.tcl, run by the stitch stage after global placement when a level sets
+  settings(spare_pitch), places 77 clusters of 12 cells (two INVx1, BUFx2, two NAND2x1, two
+  NOR2x1, AOI22x1, OAI22x1, XOR2x2, a scan flop SDFHx1 and TIELOx1, all LVT) on a staggered 19 um
+  grid, outside the keep-out, the macro halos and the slice columns, plus clusters for cells that
+  the grid leaves further than 11 um, and one beside the control unit's reply registers. Inputs sit
+  on the cluster's tie, outputs are open, and gates, ties and tie nets are dont_touch. The spare
+  flops are scan flops with D on the tie, stitched into the 16 chains like every other flop.
+  Spare insertion is off by default, and releases 1.0 to 1.2 build as before.
+- scripts/check_spares.tcl reports the spares by type and area, checks the ties, dont_touch, the
+  spare flops' scan and clock pins, the cluster extents and the worst distance from a standard
+  cell to a cluster (at most 12 um), and tells used spares from free ones.
+  `make fec_rx_1000b-check-spares-test` shows it failing on a database without spares and on one
+  with a spare input off its tie.
+
+fec_rx_1000b-eco2 adds register 9, `revision`, read-only: 0x0B01, the base revision 0x0B in bits
+15:8 and the metal revision 0x01 in bits 7:0 (interface, Registers). Only a read of address 9
+changes, and only the reply's refused bit and data.
+
+- eco/revision-register.patch changes the release 1.1 RTL, the model, its self-test and the config
+  case of a copy under build/fec_rx_1000b_eco2/src (`make eco2-src`, after
+  eco/saturating-counters.patch). tests/revision_tb.sv reads, writes, reads and clears register 9,
+  sends it a stream start and addresses 10 (`make check-revision`), and `make check-revision-test`
+  shows it failing on the release 1.2 RTL and on a variant that accepts the stream start.
+- `make eco2` is the ECO stage on a copy of fec_rx_1000b's routed database. flow/eco2_cone.tcl and
+  scripts/eco2_points.py find the joins by simulating the control unit's cones, eco/revision_decode.v
+  maps onto the spare types alone, and flow/eco2.tcl gives each gate the nearest free spare of its
+  type, clears dont_touch on the spares it uses and on no other, and routes only the changed nets
+  inside the abstract's fence. `make eco2-layers` lists the nets rerouted and the layers changed.
+- signoff/fec_rx_1000b_eco2.toml has a `[frozen]` table from fec_rx_1000b's final database that
+  keeps base_layers, ports, pins, pin_order, outline and clock_tree, goals of zero cells added,
+  removed, moved or resized and of at most 131 nets rerouted, and the release 1.0 LEF under
+  `[[rebuilt]]`. Its files.synth is fec_rx_1000b's synthesis with the cones of the five changed
+  reply registers from the synthesis of the patched RTL, as release 1.1 did.
+
+The plan joined the revision term to the read leg of the accept decode. In this netlist that leg
+feeds the accept net, which also drives the schedule and enable write enables, and the trial lost
+70.7 ps at the schedule register with it. The term joins the reply registers' own D nets instead
+(runs, run 012).
 
 ## Release 1.2
 
 Release 1.2 adds a second part, fec_rx_1000: the release 1.1 function closed at 1000 MHz on the
 fec_rx outline, keep-out, macro sites, pins, pin order and slice sites, so that the chip top can
-drop it into the same site. Release 1.2 is run 011 on commit f84ff92. No script changed after it,
-and the commit that carries its records is tagged v1.2. The record (runs, run 011) gives the
+drop it into the same site. Release 1.2 is run 011 on commit f84ff92, and no script changed after
+it before release 1.3. The record (runs, run 011) gives the
 three SIGNOFF lines, the worst paths, the speed grade's figures against release 1.0 and the stage
 times. What the top needs to know of the speed grade is in the integration notes (Release 1.2:
 fec_rx_1000). Take its views from build/fec_rx_1000/route/views.
@@ -86,9 +162,12 @@ The speed grade runs through the fec_rx flow, not a copy of it:
   straps 1.7 um wide for the 1.0% drop that the top leaves the block, a planned SLVT budget of 15%
   of cells, and the port-register checks of the tree stage. Every floorplan setting stays fec_rx's.
 - flow/fec_rx_1000.mk runs any flow or check target on build/fec_rx_1000 with the SDC, the synthesis
-  period and the settings file as make variables (FEC_SDC, SYNTH_PERIOD_PS, FLOW_SETTINGS), whose
+  period and the settings files as make variables (FEC_SDC, SYNTH_PERIOD_PS, FLOW_SETTINGS), whose
   defaults are release 1.0's. With the defaults, run 010 rebuilt release 1.0's final netlist, DEF
-  and database byte for byte as in run 008.
+  and database byte for byte as in run 008. FLOW_SETTINGS may name several files, laid over
+  flow/settings.tcl in order. SYNTH_PERIOD_PS is the period handed to ABC: the flow's ABC script
+  reads none, so it leaves the netlist as it is (run 010), and the timing target of every stage
+  after synthesis comes from FEC_SDC.
 - `make fec_rx_1000-design` writes the level's design file. It names the patched RTL and model in
   build/fec_rx_1000/src and the bench and cases at the root.
 - signoff/fec_rx_1000.toml includes the locked signoff/fec_rx_1000.limits.toml, compares the speed
@@ -117,8 +196,7 @@ Its record (runs, run 010) gives each attempt and what it gained:
 ## Release 1.1
 
 Release 1.1 is run 009 on commit cf24990. The only script change after it is the make target of
-one own check (commit 5805e4e; runs, run 009), and the commit that carries the records is tagged
-v1.1. Run 011 rebuilt it with the release 1.2 scripts, and its final netlist and DEF are
+one own check (commit 5805e4e; runs, run 009). Run 011 rebuilt it with the release 1.2 scripts, and its final netlist and DEF are
 byte-equal to run 009's. Its record (runs, run 009) gives the ECO stage's own lines, the frozen figures, the stage
 times and the figures against run 008. For the chip top only the counters' function changed. The six event counters saturate at 2^32 - 1 instead of wrapping, and hold there until a
 read and clear or a reset (specification, Counters). Outline, pins, pin order, placement, clock
@@ -157,7 +235,7 @@ and scripts stay as they are:
 
 ## Release 1.0
 
-Release 1.0 is run 008 on commit aec289d, tagged v1.0, and stays buildable: `make final` still
+Release 1.0 is run 008 on commit aec289d and stays buildable: `make final` still
 rebuilds its database from the locked RTL and its scripts. These changed since in comments, and
 in the make variables of release 1.2, whose defaults are release 1.0's. The release 1.0 netlist
 and DEF of runs 009 and 011 equal run 008's byte for byte, and run 011 rebuilt and signed it off
@@ -166,7 +244,24 @@ times, the worst paths and the views.
 
 ## What is open
 
-- Hold at FF has 13.5 ps in the speed grade. Its ECO stage repairs hold to 15 ps on extracted
+- fec_rx_1000b has 77 spare clusters, not the plan's about 55. The grid alone would give 60, and
+  the reach of 12 um from every standard cell needs 16 more in the narrow strips beside the macro
+  columns. They take 1.5% of the cell area, and starting utilization stays inside the 50% band.
+- Hold at FF is 9.6 ps in fec_rx_1000b, against 13.5 ps in fec_rx_1000, at a register-file input
+  (ingress row_q[0] to bank 0's write data). It passes, but leaves less room for the top. Its ECO
+  level reads 14.1 ps, because the revision decode loads that register's output.
+- The revision term joins the reply registers' own D nets, not the read leg of the accept decode
+  that the plan named. The read leg feeds the schedule and enable write enables too, and the trial
+  lost 70.7 ps at the schedule register with it (runs, run 012).
+- The metal ECO routes only the changed nets, but the router also moved 55 neighbouring nets, and
+  nothing in the flow holds them. Their wiring is in the same layers that the fix changes anyway
+  (V1 to M7), so the mask count stays, but the plan's "every other wire held" is not met.
+- The ECO level's files.synth is fec_rx_1000b's synthesis with the changed reply registers' cones
+  from the patched synthesis, as for release 1.1. A whole resynthesis as files.synth was not tried.
+- The config case of the ECO level carries the register 9 beats. The bench stops at its first
+  mismatch, so against RTL without register 9 only the first of them was seen failing; the unit
+  test checks each one.
+- Hold at FF has 13.5 ps in the speed grade fec_rx_1000. Its ECO stage repairs hold to 15 ps on extracted
   parasitics, and rerouting its 63 buffers took 1.5 ps back. A 20 ps margin was tried in run 010
   and cost 16 ps of setup, so the speed grade keeps 15 ps.
 - Hold at FF has 13.5 ps in release 1.1 and 13.1 ps in release 1.0. Every endpoint under 15 ps was
@@ -184,12 +279,13 @@ times, the worst paths and the views.
 - Timing and power through the register files are estimates. Timing rests on their typical-only
   views. Power adds the specification's per-macro figures (11.0 mW) to those views' 50.6 mW and
   so counts part of the register files' power twice. The chip top should budget the whole 73.8 mW
-  per lane for fec_rx and 79.0 mW for fec_rx_1000 (integration notes, Power).
+  per lane for fec_rx, 79.0 mW for fec_rx_1000 and 79.4 mW for fec_rx_1000b (integration notes,
+  Power).
 - Shift-mode output setup in the standalone SDCs reads 26 to 52 ps better than sign-off with the
   kit Liberty, whose clock-gate arc leaves the gated registers unclocked with scan_en at 1
   (integration notes, Views).
-- Mutant survivors 10, 11 and 108 (109 in the release 1.0 draw) are argued equivalent, not caught
-  (verification document). No mutant of the draw lies in the saturation logic, which the
+- Mutant survivors 10, 11 and 108 (109 in the release 1.0 draw, 107 in the ECO level's) are argued
+  equivalent, not caught (verification document). No mutant of the draw lies in the saturation logic, which the
   saturation test covers instead.
 - gf_multiply and the look-up tree are written in both the decoder and the window. The RTL is
   locked, so they stay.
@@ -197,9 +293,11 @@ times, the worst paths and the views.
 ## Hand-off views
 
 `make eco1-views` writes every view of the release 1.1 database into build/eco1/views, and
-`make views` those of release 1.0 into build/route/views, and `make fec_rx_1000-views` those of the
-speed grade into build/fec_rx_1000/route/views, each Liberty corner in a session of its own.
-`make signoff` runs all three: the GDS with
+`make views` those of release 1.0 into build/route/views, `make fec_rx_1000-views` those of the
+speed grade into build/fec_rx_1000/route/views, `make fec_rx_1000b-views` those of the tape-out
+part into build/fec_rx_1000b/route/views, and `make eco2-views` those of its metal fix into
+build/fec_rx_1000b_eco2/views, each Liberty corner in a session of its own.
+`make signoff` runs all five: the GDS with
 the register files as empty cells, the LEF abstract (pins on M4 in bit order, every layer
 obstructed over the keep-out, VDD and VSS on M9), the netlist without filler and tap cells, SPEF
 and a Liberty timing model for the slow, typical and fast corners, a standalone SDC for each mode
@@ -214,15 +312,15 @@ reference register, and reproduce sign-off's port slack within 0.05 ps except sh
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog of release 1.0, one module per file; top fec_rx (locked) |
-| eco/ | the release 1.1 patch of RTL, model and bench, and the logic that the ECO adds |
+| eco/ | the patches of RTL, model and bench of releases 1.1 and 1.3, and the logic that their ECOs add |
 | models/ | our own simulation models of the fakeregfile macros |
 | model/ | the Python reference model and the case generator |
 | tests/ | unit benches of our own checks; tests/cases holds the bench cases and bad inputs |
 | tb/ | the self-checking testbench |
 | constraints/ | SDC for the func mode of fec_rx and of fec_rx_1000, and the shared shift mode |
-| flow/ | synthesis settings, our own OpenROAD stages, the ECO stage and the speed grade's settings |
+| flow/ | synthesis settings, our own OpenROAD stages, the spare stage, the ECO stages and the settings of the speed grades |
 | scripts/ | our own checks, reports and CI steps |
-| signoff/ | sign-off configurations of the three levels, the specification's limits and open items |
+| signoff/ | sign-off configurations of the five levels, the specification's limits and open items |
 | views/ | the committed release 1.0 LEF abstract |
 | doc/ | specification, interface, verification, design review, integration notes |
 | runs/ | the run table and the records of runs that decided something |
@@ -234,23 +332,31 @@ tree, global and detailed routing, the hold and clock ECO stage and finishing (1
 `make views` the hand-off views. `make eco1 eco1-gds eco1-views` runs the release 1.1 ECO on that
 database (12 threads) and its views, `make eco1-synth eco1-synth-netlist` the synthesis of the
 patched RTL and the ECO level's files.synth, and `make check-saturation check-saturation-test` the
-saturation test. `make signoff` does all of that from a clean checkout and builds the speed grade
-beside it, runs the sign-off command on all three levels, and our own checks on the three
-databases: slice sites, floorplan and keep-out, SLVT share, four-state reset simulation on both
-netlists, scan flush through all 16 chains, the saturation test and the views' checks, each also on
-a bad input where it has one. It ends with the hold-buffer and clock-group reports and the
-pictures. `SIGNOFF_ARGS=--record make signoff` renews runs/signoff.csv. Its phases keep the threads
-in use within 15 (runs, run 010, Time budget). A stage reruns only when the content of one of its
-inputs changed. On this machine (15 cores, 48 GB) run 011 took 135.5 minutes from an empty build
-folder: both placements 9, release 1.0 to its views 40, the ECO with its views 15 (with release
-1.0's sign-off beside it, 20), the speed grade to its views 54 (with release 1.1's sign-off and our
-own checks of both beside it), and the speed grade's sign-off and own checks 11. Run 009 took 86
-minutes for release 1.0 to its views on the same scripts, so the same machine can take half as
-long again, and the estimate from those slower times was 3.7 hours.
+saturation test.
 
-`make fec_rx_1000-TARGET` runs any of these flow, view and check targets on the speed grade, in
-build/fec_rx_1000, with its SDC, synthesis period and settings (7 threads to placement, 8 after):
-`make fec_rx_1000-design fec_rx_1000-place fec_rx_1000-gds fec_rx_1000-views`, for example.
+`make fec_rx_1000-TARGET` and `make fec_rx_1000b-TARGET` run any of these flow, view and check
+targets on the speed grade in build/fec_rx_1000 (7 threads to placement, 8 after) or on the
+tape-out part in build/fec_rx_1000b (7 threads throughout), with their SDC, synthesis period and
+settings: `make fec_rx_1000b-design fec_rx_1000b-place fec_rx_1000b-gds fec_rx_1000b-views`, for
+example, and `make fec_rx_1000b-check-spares fec_rx_1000b-check-spares-test` for the spares.
+`make eco2 eco2-gds eco2-views eco2-layers` runs the metal ECO on fec_rx_1000b's routed database (8
+threads), its views and the list of layers it changed, `make eco2-synth eco2-synth-netlist` the
+synthesis of the patched RTL and the ECO level's files.synth, and `make check-revision
+check-revision-test` the revision test.
+
+`make signoff` does all of that from a clean checkout, runs the sign-off command on all five levels
+and our own checks on the five databases: slice sites, floorplan and keep-out, SLVT share, spares,
+four-state reset simulation on both netlists, scan flush through all 16 chains, the saturation and
+revision tests and the views' checks, each also on a bad input where it has one. It ends with the
+hold-buffer and clock-group reports and the pictures. `SIGNOFF_ARGS=--record make signoff` renews
+runs/signoff.csv. Its phases keep the threads in use within 15, and no two detailed routes run at
+once, since each takes about 20 GB of the machine's 47. A stage reruns only when the content of one
+of its inputs changed. On this machine (15 cores, 47 GB) run 013 took 212.3 minutes from an
+empty build folder: both placements 9, release 1.0 to its views 41, the ECO with its views 15
+(release 1.0's sign-off beside it, 19), the speed grade to its views 55 (fec_rx_1000b's placement,
+release 1.1's sign-off and our own checks of both beside it), fec_rx_1000b to its views 59 (the
+speed grade's sign-off, checks and reports beside it), the metal ECO with its views 20
+(fec_rx_1000b's sign-off beside it), and the ECO level's sign-off and the last checks 10.
 
 Other targets: `make cases`, `make bench`, `make synth`, `make picture PICTURE_DB=...`,
 `make report-hold-buffers`, `make report-clock-groups`, `make check-views-test`.
@@ -259,8 +365,8 @@ Other targets: `make cases`, `make bench`, `make synth`, `make picture PICTURE_D
 
 The machine's ASAP7 kit and OpenROAD-flow-scripts, Yosys with read_slang, OpenROAD, Verilator,
 Icarus Verilog, tclsh, KLayout's Python module and the `signoff` command, which is the project's
-sign-off. Only `SIGNOFF PASS` from `signoff run signoff/fec_rx.toml`, `signoff run
-signoff/fec_rx_eco1.toml` and `signoff run signoff/fec_rx_1000.toml` counts as signed off.
+sign-off. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml` for fec_rx, fec_rx_eco1,
+fec_rx_1000, fec_rx_1000b and fec_rx_1000b_eco2 counts as signed off.
 
 ## Test command
 
@@ -271,10 +377,12 @@ make ci
 It runs the model self-test, checks that the committed cases match their generator, runs
 `signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants`, the ECO level's lock,
 design and bench checks on the patched copy, the patched model's self-test and the saturation test
-(also on its bad inputs), and the speed grade's lock, design and bench checks. It takes the flow
-through placement (global placement without timing drive, to keep CI short) with the syntheses of
-the ECO level and of the speed grade beside it, runs `signoff run --early` on both synthesized
-netlists and on the placed database, and runs our own floorplan, cell, reset and scan checks, each
-also on a bad input that must fail. On a clean clone of commit 1ff56ad with an empty HOME it passed
-22 steps in 12 min 9 s on an idle machine (18 min 32 s on commit 10de12e, with a detailed route
-beside it).
+(also on its bad inputs), the speed grade's and fec_rx_1000b's lock, design and bench checks, and
+for the metal ECO level its lock, design and bench checks, the patched model's self-test, a check
+that its config case matches its generator and the revision test with its bad inputs. It takes the
+flow through placement (global placement without timing drive, to keep CI short) with the
+syntheses of both ECO levels and both speed grades beside it, runs `signoff run --early` on the
+four synthesized netlists and on the placed database, and runs our own floorplan, cell, reset and
+scan checks, each also on a bad input that must fail. On a clean clone of commit 745144c with an
+empty HOME it passed 32 steps in 18 min 27 s, at low priority beside release 1.0's detailed route
+in run 013.
