@@ -41,6 +41,7 @@ include flow/route.mk
 include flow/eco1.mk
 include flow/fec_rx_1000.mk
 include flow/fec_rx_1000b.mk
+include flow/fec_rx_wide.mk
 include flow/eco2.mk
 
 # hand-off views of a routed build folder ($(1)) with its scan chain file ($(2)), each checked

@@ -336,3 +336,42 @@ Port budgets count from the mean clock arrival at the registers. An input arrive
 edge and must reach the ingress register, which leaves about 540 ps. An output must leave the O
 register 530 ps before the next edge, which leaves about 440 ps. Both registers sit on the edge
 beside their pins, and the clock tree holds the port registers within 5% of the period of the mean.
+
+fec_rx_wide: the outline for a second chip
+------------------------------------------
+
+fec_rx_wide is release 1.1's function (the release 1.0 RTL with the saturating counters), built for
+a four-lane 400G cable chip whose lane blocks stack at a pitch that leaves about 96 um of height per
+lane. The function, the latencies, the ports, the clock, the modes and every target of requirement 6
+are fec_rx's. Its outline and keep-out take the place of fec_rx's, and are these:
+
+============================ ==============================================================
+item                         fec_rx_wide
+============================ ==============================================================
+outline                      192.348 by 96.120 um, 2 wide to 1 high: 348 rows of 0.270 um
+                             inside a 1.08 um margin, 18,488.5 um2 (at most 18,491 um2)
+keep-out                     40.230 by 38.340 um in the north-east corner, from (152.118,
+                             57.780) to the die's corner: the same monitor as fec_rx's, so
+                             the same box. No rows, cells, signal wires or supply metal of
+                             the block, and every layer obstructed in the abstract
+pins                         rx_data, rx_valid, rx_ctrl, clk, rst_n, scan_en and scan_in on
+                             the west edge; tx_data, tx_valid, tx_ctrl and scan_out on the
+                             east edge below the keep-out; each bus in fec_rx's bit order
+                             from the south, on M4. The row just below the keep-out is cut
+                             at its west edge, so the tx pins spread over the 209 whole
+                             rows below it
+macros                       the ten of fec_rx: the eight banks in two columns of four in
+                             the west, pins facing the syndrome generator between them;
+                             the two delay-line macros staggered below the keep-out, the
+                             low half on the core's south edge, the high half's top one
+                             halo below the keep-out and further west, both pins to the east
+bit slices                   the same registers and the same rule as fec_rx: each within
+                             1 um of its scripted site after routing, the egress slices on
+                             the rows of their tx pins
+spare cells                  as in fec_rx_1000b, so that the part can take a metal-only fix
+supply                       static drop at most 1.0% per rail at SS, the share that the
+                             chip top leaves the block
+============================ ==============================================================
+
+Starting utilization stays in the project's 50% band: the free core outside the keep-out is within
+0.2% of fec_rx's.

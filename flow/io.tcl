@@ -12,7 +12,7 @@ set track_ys [$track getGridY]
 
 # pins by side, found by bus name
 set west_rows [core_rows $block]
-set east_rows [east_rows $block]
+set east_rows [tx_rows $block]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]

@@ -1,6 +1,6 @@
-# Macros: eight virtual-buffer banks in two columns of four in the west third, pins facing the
-# syndrome generator between the columns; the two delay-line macros stacked in the east below the
-# keep-out, pins facing the egress slices and the tx pins.
+# Macros: eight virtual-buffer banks in two columns of four in the west, pins facing the syndrome
+# generator between the columns; the two delay-line macros stacked or staggered in the east below
+# the keep-out, pins facing the egress slices and the tx pins.
 source [file join [file dirname [info script]] setup.tcl]
 load_stage io
 
@@ -89,16 +89,21 @@ proc put_macro {inst x y side} {
 
 # Banks: group g sits on level g / 2 with the rows of rx bits 32 (g / 2) to 32 (g / 2) + 31, even groups
 # in the west column and odd groups in the east one. The west column leaves room for the ingress
-# slices at the edge, and the east column ends at 30% of the width, where the window starts.
+# slices at the edge, and the east column ends where the window starts (settings(bank_east_column):
+# 30% of the width in fec_rx).
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
-set west_column [snap_x [expr {[$core xMin] + [micron 5.4]}]]
-set east_column [snap_x [expr {round(0.30 * [$die dx]) - $bank_width}]]
+set west_column [snap_x [expr {[$core xMin] + [micron $settings(bank_west_column)]}]]
+set east_column [snap_x [expr {[bank_east_edge $block] - $bank_width}]]
 set level_height [expr {[$core dy] / 4.0}]
 foreach inst $banks group {0 1 2 3 4 5 6 7} {
     set level [expr {$group / 2}]
-    set y [snap_y [expr {round([$core yMin] + ($level + 0.5) * $level_height - $bank_height / 2.0)}]]
+    if {[llength $settings(bank_levels)] == 4} {
+        set y [snap_y [micron [lindex $settings(bank_levels) $level]]]
+    } else {
+        set y [snap_y [expr {round([$core yMin] + ($level + 0.5) * $level_height - $bank_height / 2.0)}]]
+    }
     if {$group % 2 == 0} {
         put_macro $inst $west_column $y [lindex $settings(bank_pin_sides) 0]
     } else {
@@ -107,16 +112,28 @@ foreach inst $banks group {0 1 2 3 4 5 6 7} {
 }
 
 # Delay line: the low half (row bits 0 to 63) on the core's bottom edge, the high half one halo
-# below the keep-out, both west of the egress slices.
+# below the keep-out, both west of the egress slices. Stacked, they share a column; where the core
+# below the keep-out is too low for that (fec_rx_wide), the high half is staggered west by
+# settings(delay_stagger), so that its pin edge faces open core rather than the low half's back.
 set delay_master [[lindex $delays 0] getMaster]
 set delay_height [$delay_master getHeight]
 set keepout [keepout_box $block]
 set halo [micron $settings(macro_halo)]
 set top [snap_y [expr {[lindex $keepout 1] - $halo - $delay_height}]]
-if {$top - [$core yMin] < $delay_height + 2 * $halo} { fail "the delay-line macros do not fit below the keep-out" }
 set delay_x [snap_x [expr {[$core xMax] - [micron 10.8] - [$delay_master getWidth]}]]
-foreach inst $delays y [list [snap_y [$core yMin]] $top] {
-    put_macro $inst $delay_x $y $settings(delay_pin_side)
+switch -- $settings(delay_arrangement) {
+    stacked {
+        if {$top - [$core yMin] < $delay_height + 2 * $halo} { fail "the delay-line macros do not fit below the keep-out" }
+        set high_x $delay_x
+    }
+    staggered {
+        set high_x [snap_x [expr {$delay_x - [micron $settings(delay_stagger)] - [$delay_master getWidth]}]]
+        if {$delay_x - ($high_x + [$delay_master getWidth]) < 2 * $halo} { fail "the staggered delay-line macros share a halo" }
+    }
+    default { fail "settings(delay_arrangement) is $settings(delay_arrangement), not stacked or staggered" }
+}
+foreach inst $delays x [list $delay_x $high_x] y [list [snap_y [$core yMin]] $top] {
+    put_macro $inst $x $y $settings(delay_pin_side)
 }
 
 # Pin channels: soft blockages along each pin edge keep global placement from filling them, so

@@ -16,6 +16,13 @@ set settings(utilization) 0.50
 set settings(core_margin) 1.08
 set settings(keepout_width) 0.25
 set settings(keepout_height) [expr {1.0 / 3.0}]
+# A level whose keep-out has a size of its own gives it here in um, width and height; empty, the
+# keep-out is the fractions above of the die, snapped outwards to the site and row grid.
+set settings(keepout_size) {}
+# Rows from the core's south edge over which the tx pins and the egress slices spread; empty, every
+# row up to the keep-out. The row just below the keep-out is cut at its west edge, and with fewer
+# rows than fec_rx's the last bit would land on it.
+set settings(tx_rows) {}
 
 # The LEF abstract obstructs every layer over this box (um), which release 1.0's wiring filled down
 # to its lowest wire. A level whose shapes all lie inside it shows the chip top the same abstract.
@@ -33,6 +40,17 @@ set settings(bank_pin_sides) {east west}
 set settings(delay_pin_side) east
 set settings(macro_halo) 1.08
 set settings(macro_pin_channel) 4.32
+# Bank columns: the west column's west edge this far (um) east of the core's west edge, and the east
+# column's east edge at this fraction of the die width, or at this x in um where the value is 1 or more.
+set settings(bank_west_column) 5.4
+set settings(bank_east_column) 0.30
+# The banks' four levels: empty, each level's middle on a quarter of the core, snapped down to the
+# 2.16 um grid of the macros' origins; or the origins' y in um, from the south.
+set settings(bank_levels) {}
+# Delay line: "stacked", both macros in one column (the high half one halo below the keep-out), or
+# "staggered", the high half's east edge this far (um) west of the low half's west edge.
+set settings(delay_arrangement) stacked
+set settings(delay_stagger) 0
 
 # power grid: width of the M8 straps, which carry no signals (um)
 set settings(pdn_m8_width) 1.0

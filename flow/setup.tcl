@@ -7,6 +7,7 @@ if {[info exists ::env(FLOW_BUILD)]} {
     set flow_build $flow_root/build/flow
 }
 source $flow_root/flow/settings.tcl
+source $flow_root/flow/shape.tcl
 
 # level: settings overlay and functional constraints, fec_rx's by default
 if {[info exists ::env(FLOW_SETTINGS)]} {
@@ -144,22 +145,6 @@ proc set_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
-# Keep-out at the north-east corner for the lane monitor, in database units, snapped outwards
-# to the site and row grid of the core.
-proc keepout_box {block} {
-    global settings
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set core [$block getCoreArea]
-    set site [expr {round(0.054 * $dbu)}]
-    set row [expr {round(0.27 * $dbu)}]
-    set x [expr {(1 - $settings(keepout_width)) * [$die dx] + [$die xMin]}]
-    set y [expr {(1 - $settings(keepout_height)) * [$die dy] + [$die yMin]}]
-    set x [expr {[$core xMin] + int(floor(($x - [$core xMin]) / $site)) * $site}]
-    set y [expr {[$core yMin] + int(floor(($y - [$core yMin]) / $row)) * $row}]
-    return [list $x $y [$die xMax] [$die yMax]]
-}
-
 # Bit slices: bit k of a bus of n bits lies on row first + floor((k + 0.5) * count / n), counted from
 # the bottom of the core, so pins and slice registers of one bit share a row.
 proc bit_row {bit bits first count} {
@@ -175,6 +160,14 @@ proc row_y {block row} {
 proc east_rows {block} {
     set dbu [$block getDbUnitsPerMicron]
     return [expr {([lindex [keepout_box $block] 1] - [[$block getCoreArea] yMin]) / round(0.27 * $dbu)}]
+}
+
+# rows over which the tx pins and the egress slices spread
+proc tx_rows {block} {
+    global settings
+    if {$settings(tx_rows) eq ""} { return [east_rows $block] }
+    if {$settings(tx_rows) > [east_rows $block]} { fail "settings(tx_rows) $settings(tx_rows) is more than the [east_rows $block] rows below the keep-out" }
+    return $settings(tx_rows)
 }
 
 proc core_rows {block} {

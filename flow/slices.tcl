@@ -102,7 +102,7 @@ proc put_register {inst x row} {
 # Row pipeline: the rx columns on the full height, the egress columns below the keep-out, with the
 # log-apply register (payload_q) west of the tx register (data_q) that faces the pins.
 set west_rows [core_rows $block]
-set east_rows [east_rows $block]
+set east_rows [tx_rows $block]
 foreach pair $found(ingress) {
     lassign $pair bit inst
     put_register $inst $ingress_x [bit_row $bit 128 0 $west_rows]

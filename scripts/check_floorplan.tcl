@@ -1,6 +1,10 @@
 # Holds a placed fec_rx database and the flow settings to the floorplan and scan targets.
 #   FLOORPLAN_DB        the database (.odb)
 #   FLOORPLAN_SETTINGS  the flow settings (default flow/settings.tcl)
+#   FLOW_SETTINGS       the level's settings overlays, read after them
+# The level's shape (outline aspect, keep-out, bank columns, delay-line arrangement) is a target
+# taken from the same settings that the flow reads, through flow/shape.tcl; the rest are the
+# specification's, the same for every level.
 #   FLOORPLAN_STITCHED  1 where the stage claims its scan chains are stitched
 # Tests (each must fail): a settings file with a wrong utilization and signal layers up to M8, and a
 # database with a cell moved into the keep-out by tests/cases/floorplan_cell_in_keepout.tcl (make check-floorplan-test),
@@ -30,7 +34,8 @@ set stitched [expr {[info exists ::env(FLOORPLAN_STITCHED)] && $::env(FLOORPLAN_
 if {[info exists ::env(FLOW_SETTINGS)]} {
     foreach overlay $::env(FLOW_SETTINGS) { lappend settings_file $root/$overlay }
 }
-if {[catch {foreach file $settings_file { source $file }} message] || [catch {read_db $::env(FLOORPLAN_DB)} message]} {
+if {[catch {foreach file $settings_file { source $file }} message] || [catch {source $root/flow/shape.tcl} message] ||
+    [catch {read_db $::env(FLOORPLAN_DB)} message]} {
     puts "FAIL: $message"
     exit 1
 }
@@ -49,8 +54,6 @@ proc overlaps {box region} {
 # targets of the specification
 set target_utilization 0.50
 set target_tolerance 0.03
-set target_aspect 1.4
-set target_keepout {0.25 0.333}
 set target_west {clk rst_n rx_ctrl rx_data rx_valid scan_en scan_in}
 set target_east {scan_out tx_ctrl tx_data tx_valid}
 set target_chains 16
@@ -61,10 +64,6 @@ set target_supply {M8 M9}
 if {abs($settings(utilization) - $target_utilization) > 1e-6} {
     fail "settings: utilization $settings(utilization), target $target_utilization"
 }
-if {abs($settings(aspect) - $target_aspect) > 1e-6} { fail "settings: aspect $settings(aspect), target $target_aspect" }
-if {abs($settings(keepout_width) - 0.25) > 1e-6 || abs($settings(keepout_height) - 1.0 / 3) > 1e-6} {
-    fail "settings: keep-out $settings(keepout_width) x $settings(keepout_height) of the die, target a quarter by a third"
-}
 if {[lsort $settings(west_pins)] ne $target_west} { fail "settings: west pins $settings(west_pins)" }
 if {[lsort $settings(east_pins)] ne $target_east} { fail "settings: east pins $settings(east_pins)" }
 if {$settings(scan_chains) != $target_chains} { fail "settings: $settings(scan_chains) scan chains" }
@@ -72,15 +71,20 @@ if {[lindex $settings(signal_layers) 1] ne $target_signal_top} { fail "settings:
 if {[lindex $settings(clock_layers) 1] ne $target_signal_top} { fail "settings: clock layers $settings(clock_layers)" }
 if {$settings(supply_layers) ne $target_supply} { fail "settings: supply layers $settings(supply_layers)" }
 
-# outline
+# outline: the level's aspect, and its die where the settings fix one
 set aspect [expr {[$die dx] / double([$die dy])}]
-if {abs($aspect - $target_aspect) > 0.05} { fail [format "outline: width to height %.3f" $aspect] }
+if {abs($aspect - $settings(aspect)) > 0.05} { fail [format "outline: width to height %.3f, target %s" $aspect $settings(aspect)] }
+if {[llength $settings(die)] == 2} {
+    lassign $settings(die) die_width die_height
+    if {[$die xMin] != 0 || [$die yMin] != 0 || [$die dx] != round($die_width * $dbu) || [$die dy] != round($die_height * $dbu)} {
+        fail [format "outline %.3f x %.3f um, target %s x %s" [um [$die dx]] [um [$die dy]] $die_width $die_height]
+    }
+}
 pass [format "outline %.3f x %.3f um, width to height %.3f" [um [$die dx]] [um [$die dy]] $aspect]
 
-# keep-out: a quarter of the width by a third of the height at the north-east corner, snapped outwards
-set keepout_x [expr {[$die xMax] - 0.25 * [$die dx]}]
-set keepout_y [expr {[$die yMax] - [$die dy] / 3.0}]
-set keepout [list [expr {int(floor($keepout_x))}] [expr {int(floor($keepout_y))}] [$die xMax] [$die yMax]]
+# keep-out at the north-east corner, as the level's settings give it
+set keepout [keepout_box $block]
+lassign $keepout keepout_x keepout_y
 set keepout_core [expr {max(0, [$core xMax] - $keepout_x) * max(0, [$core yMax] - $keepout_y)}]
 set free_core [expr {double([$core area]) - $keepout_core}]
 
@@ -219,8 +223,9 @@ foreach bus {rx_data tx_data} {
 }
 pass "$pins signal pins on their sides, rx_data and tx_data in bit order"
 
-# Macros: the banks in two columns of four in the west third with their pins facing each other,
-# the delay line stacked in the east below the keep-out with its pins facing east.
+# Macros: the banks in two columns of four in the west, none east of the level's bank column edge,
+# with their pins facing each other; the delay line in the east below the keep-out with its pins
+# facing east, stacked or staggered as the level's settings say.
 proc pin_side {inst} {
     set master [$inst getMaster]
     set west 0
@@ -244,7 +249,7 @@ foreach inst [$block getInsts] {
     if {$master eq $settings(bank_master)} {
         incr banks
         dict lappend columns [$box xMin] $inst
-        if {[$box xMax] > [$die xMin] + [$die dx] / 3} { fail "bank $name is outside the west third" }
+        if {[$box xMax] > [bank_east_edge $block]} { fail "bank $name reaches east of [um [bank_east_edge $block]] um" }
     } else {
         lappend delays $inst
         if {[$box xMin] < [$die xMin] + [$die dx] / 2 || [$box yMax] > $keepout_y} {
@@ -264,10 +269,27 @@ if {$banks != 8 || [dict size $columns] != 2 || [llength [lindex [dict values $c
         if {[pin_side $inst] ne "west"} { fail "east-column bank [$inst getName] has its pins on the east" }
     }
 }
-if {[llength $delays] != 2 || [[[lindex $delays 0] getBBox] xMin] != [[[lindex $delays 1] getBBox] xMin]} {
-    fail "delay line: [llength $delays] macros, planned two stacked"
+set halo [expr {round($settings(macro_halo) * $dbu)}]
+if {[llength $delays] != 2} {
+    fail "delay line: [llength $delays] macros, planned two"
+} else {
+    set delays [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $delays]
+    lassign [lmap inst $delays {$inst getBBox}] low high
+    if {[$low yMin] - [$core yMin] >= 8 * round(0.27 * $dbu)} { fail "delay line: the low half is not on the core's south edge" }
+    if {$keepout_y - [$high yMax] < $halo || $keepout_y - [$high yMax] >= $halo + 8 * round(0.27 * $dbu)} {
+        fail "delay line: the high half's top is not one halo below the keep-out"
+    }
+    switch -- $settings(delay_arrangement) {
+        stacked {
+            if {[$low xMin] != [$high xMin]} { fail "delay line: planned stacked, the two macros are not in one column" }
+        }
+        staggered {
+            if {[$low xMin] - [$high xMax] < 2 * $halo} { fail "delay line: planned staggered, the high half is not two halos west of the low half" }
+        }
+        default { fail "delay line: unknown arrangement $settings(delay_arrangement)" }
+    }
 }
-pass "macros: $banks banks, [llength $delays] delay-line macros, orientations checked"
+pass "macros: $banks banks, [llength $delays] delay-line macros $settings(delay_arrangement), orientations checked"
 
 # Scan: every flop is a scan flop; once stitched, 16 chains from scan_in on the west to scan_out
 # on the east hold every one exactly once.

@@ -60,6 +60,8 @@ step eco2-model-test python3 build/fec_rx_1000b_eco2/src/model/test_model.py
 step eco2-cases-current bash -c 'rm -rf build/ci/eco2-cases && cp -r build/fec_rx_1000b_eco2/src build/ci/eco2-cases && cd build/ci/eco2-cases && python3 model/gen_cases.py && diff -r tests/cases ../../fec_rx_1000b_eco2/src/tests/cases'
 step revision make check-revision
 step revision-fails-on-bad-input make check-revision-test
+# release 1.4: the wide level's design file and bench
+step fec_rx_wide-function bash -c 'make fec_rx_wide-design && signoff_partial fec_rx_wide build/ci/fec_rx_wide-function.signoff --only lock,design,bench --out build/signoff/fec_rx_wide-function'
 
 # Flow through placement in its own build folder, with the syntheses of the ECO levels and of the
 # speed grades beside it. Timing-driven global placement took 12 minutes in run 008, so CI places
@@ -73,14 +75,18 @@ make fec_rx_1000b-synth > build/ci/fec_rx_1000b-synth.log 2>&1 &
 fec_rx_1000b_synth=$!
 make eco2-synth > build/ci/eco2-synth.log 2>&1 &
 eco2_synth=$!
+make fec_rx_wide-flow-slices FLOW_CORES=2 > build/ci/fec_rx_wide-slices.log 2>&1 &
+fec_rx_wide_slices=$!
 step place make place $ci_flow
 step eco1-synth wait $eco1_synth
 step fec_rx_1000-synth wait $fec_rx_1000_synth
 step fec_rx_1000b-synth wait $fec_rx_1000b_synth
 step eco2-synth wait $eco2_synth
+step fec_rx_wide-slices wait $fec_rx_wide_slices
 step eco1-early signoff_partial fec_rx_eco1 build/ci/eco1-early.signoff --early build/eco1/synth/synth.v --out build/signoff/eco1-early
 step fec_rx_1000-early signoff_partial fec_rx_1000 build/ci/fec_rx_1000-early.signoff --early build/fec_rx_1000/flow/synth.v --out build/signoff/fec_rx_1000-early
 step fec_rx_1000b-early signoff_partial fec_rx_1000b build/ci/fec_rx_1000b-early.signoff --early build/fec_rx_1000b/flow/synth.v --out build/signoff/fec_rx_1000b-early
+step fec_rx_wide-early signoff_partial fec_rx_wide build/ci/fec_rx_wide-early.signoff --early build/fec_rx_wide/flow/synth.v --out build/signoff/fec_rx_wide-early
 step eco2-early signoff_partial fec_rx_1000b_eco2 build/ci/eco2-early.signoff --early build/fec_rx_1000b_eco2/synth/synth.v --out build/signoff/eco2-early
 step early signoff_partial fec_rx build/ci/early.signoff --early build/ci/flow/placed.odb --out build/signoff/early
 step floorplan make check-floorplan $ci_flow

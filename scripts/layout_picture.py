@@ -162,6 +162,7 @@ styles += [("macro " + name, pale(colour[name][1]), 0x303030, 0, 1) for name in 
 styles += [
     ("macro", 0xFFFFFF, 0x303030, 0, 1),
     ("slice", 0x000000, 0x000000, 0, 0),
+    ("spare", 0x6A3D9A, 0x6A3D9A, 0, 0),
     ("keepout", 0xC03030, 0xC03030, 5, 1),
     ("die", 0x000000, 0x000000, 1, 1),
     ("text", 0x000000, 0x000000, 0, 0),
@@ -183,11 +184,14 @@ def label(text, point):
     shape.halign, shape.valign = db.HAlign.HAlignCenter, db.VAlign.VAlignCenter
     top.shapes(layer["text"]).insert(shape)
 
-# floorplan
+# floorplan; spare cells (flow/spares.tcl names them spare_N_TYPE) in a colour of their own
 macros = sorted(name for name, value in cells.items() if value[0].startswith("fakeregfile"))
+spares = {name for name in cells if re.match(r"^spare_\d+_", name)}
 for name in cells:
-    if name not in macros and name not in slices:
+    if name not in macros and name not in slices and name not in spares:
         top.shapes(layer[drawn.get(name, "other")]).insert(cell_box(name))
+for name in spares:
+    top.shapes(layer["spare"]).insert(cell_box(name))
 for name in slices:
     top.shapes(layer["slice"]).insert(cell_box(name))
 for name in macros:
@@ -204,8 +208,10 @@ width = 900
 margin = die.width() // 40
 pixel = (die.width() + 2 * margin) / width
 entries = [(labels[name], name, colour[name][0]) for name in units]
-entries += [("other cells", "other", "grey"), ("slice registers", "slice", "black"),
-            ("macros", "macro", "outlined in a pale unit colour"), ("keep-out", "keepout", "hatched")]
+entries += [("other cells", "other", "grey"), ("slice registers", "slice", "black")]
+if spares:
+    entries += [("spare cells", "spare", "purple")]
+entries += [("macros", "macro", "outlined in a pale unit colour"), ("keep-out", "keepout", "hatched")]
 x, y = die.left, die.bottom - round(20 * pixel)
 for text, key, _ in entries:
     advance = round((18 + 8 * len(text) + 16) * pixel)
@@ -219,7 +225,7 @@ for text, key, _ in entries:
 print("Legend: " + ", ".join(f"{text} {name}" for text, _, name in entries) + ".")
 print(f"{len(cells)} cells and macros: {len(named)} named by unit, {len(drawn) - len(named)} unnamed gates "
       f"given a unit by their loads or drivers, {len(cells) - len(drawn)} drawn as others; "
-      f"{len(slices)} slice registers; {len(macros)} macros", file=sys.stderr)
+      f"{len(slices)} slice registers; {len(spares)} spare cells; {len(macros)} macros", file=sys.stderr)
 
 # render
 view = lay.LayoutView()

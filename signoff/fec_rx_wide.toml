@@ -1,0 +1,46 @@
+# fec_rx_wide sign-off configuration: release 1.1's function on an outline 2 wide to 1 high, with
+# spare cells, for a second chip. make fec_rx_wide-design and the fec_rx_wide-* flow targets write
+# every file named here.
+include = "signoff/fec_rx_wide.limits.toml"
+design = "build/fec_rx_wide/fec_rx_wide.json"
+patience = 4
+
+[files]
+synth = "build/fec_rx_wide/flow/synth.v"
+odb = "build/fec_rx_wide/route/6_final.odb"
+gds = "build/fec_rx_wide/route/6_final.gds"
+
+# functional mode, scan_en held at 0
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_rx_func.sdc"]
+
+# scan shift at 100 MHz, scan_en held at 1
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_rx_shift.sdc"]
+
+# our own models: the kit's have the wrong ports and OR each write into the old word
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
+
+[[coverage.exclude]]
+module = "fec_control"
+text = ["sum[COUNTER_BITS] ? '1"]
+reason = "saturation needs 2^32 counted events, which no bench run reaches; make check-saturation presets the counters and reaches both arms"
+
+# The second chip's top places the block with the release 1.4 abstract.
+[[rebuilt]]
+committed = "views/release-1.4/fec_rx.lef"
+built = "build/fec_rx_wide/route/views/fec_rx.lef"

@@ -68,15 +68,15 @@ signoff/pending is empty. The RTL of release 1.0 is frozen at commit 37aca50 and
 outline at 160.758 x 115.020 um. The final netlists and DEFs of releases 1.0 to 1.2 from run 013
 are byte-equal to run 011's.
 
-| target | specification | release 1.1 | release 1.0 | fec_rx_1000 | fec_rx_1000b | fec_rx_1000b-eco2 |
+| target | specification | release 1.0 | release 1.1 | fec_rx_1000 | fec_rx_1000b | fec_rx_1000b-eco2 |
 |---|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +31.9 ps, every mode and corner | +34.9 ps | +20.6 ps at 1000 MHz | +20.5 ps at 1000 MHz | +21.2 ps at 1000 MHz |
-| hold, 8 ps uncertainty | slack >= 0 | +13.5 ps at FF, +36.5 ps at SS | +13.1 ps at FF, +37.6 ps at SS | +13.5 ps at FF, +36.0 ps at SS | +9.6 ps at FF, +34.3 ps at SS | +14.1 ps at FF, +35.2 ps at SS |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +34.9 ps | +31.9 ps, every mode and corner | +20.6 ps at 1000 MHz | +20.5 ps at 1000 MHz | +21.2 ps at 1000 MHz |
+| hold, 8 ps uncertainty | slack >= 0 | +13.1 ps at FF, +37.6 ps at SS | +13.5 ps at FF, +36.5 ps at SS | +13.5 ps at FF, +36.0 ps at SS | +9.6 ps at FF, +34.3 ps at SS | +14.1 ps at FF, +35.2 ps at SS |
 | clock pin slew at TT | at most 60 ps | 46.0 ps | 46.0 ps | 37.0 ps | 37.0 ps | 37.0 ps |
-| port registers against the mean clock arrival | within 5% of the period | 45.3 ps at SS (limit 53.3) | 45.4 ps at SS | 22.4 ps at SS (limit 50) | 14.8 ps at SS (limit 50) | 14.4 ps at SS |
+| port registers against the mean clock arrival | within 5% of the period | 45.4 ps at SS | 45.3 ps at SS (limit 53.3) | 22.4 ps at SS (limit 50) | 14.8 ps at SS (limit 50) | 14.4 ps at SS |
 | die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same | the same, LEF equal to release 1.0's | the same, LEF equal | the same, LEF equal |
-| starting utilization outside the keep-out | 50% | 49.9% (release 1.0 placement) | 49.9% | 49.9% | 50.6% with the spares | its base's |
-| SLVT share | at most 25% of cells | 4.4% of 56,167 cells | 4.4% of 55,796 cells | 10.7% of 56,012 cells | 10.4% of 57,217 cells | 10.4% of 57,217 cells |
+| starting utilization outside the keep-out | 50% | 49.9% | 49.9% (release 1.0 placement) | 49.9% | 50.6% with the spares | its base's |
+| SLVT share | at most 25% of cells | 4.4% of 55,796 cells | 4.4% of 56,167 cells | 10.7% of 56,012 cells | 10.4% of 57,217 cells | 10.4% of 57,217 cells |
 | static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) |
 | slew, capacitance, fanout | Liberty limits | pass | pass | pass | pass | pass |
 | slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same | the same | the same | the same |
@@ -84,7 +84,7 @@ are byte-equal to run 011's.
 | DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | pass, the same | pass, the same | pass, the same | pass, the same |
 | throughput | one row per cycle | 1.0 rows per cycle (bench workload) | the same | the same | the same | the same |
 | row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | the same | the same | the same | the same |
-| cells | about 50,000 | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,412 synthesized, 49,643 without buffers, 55,796 placed | 55,526 synthesized, 56,012 placed | 55,526 synthesized, 57,217 placed (924 spares) | 56,110 in files.synth, 57,217 placed (22 spares used) |
+| cells | about 50,000 | 55,412 synthesized, 49,643 without buffers, 55,796 placed | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,526 synthesized, 56,012 placed | 55,526 synthesized, 57,217 placed (924 spares) | 56,110 in files.synth, 57,217 placed (22 spares used) |
 | power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) | 73.8 mW, the same split | 79.0 mW at 1000 MHz (65.7 mW register files) | 79.4 mW at 1000 MHz (65.7 mW register files) | 79.4 mW |
 
 Every figure in the table is run 013's. Verification (model, cases, bench, coverage, mutants, the
