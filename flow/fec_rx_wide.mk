@@ -21,7 +21,7 @@ fec_rx_wide-src:
 
 fec_rx_wide-design: fec_rx_wide-src
 	python3 $(FLOW_ROOT)/scripts/fec_rx_1000_design.py $(patsubst $(FLOW_ROOT)/%,%,$(GWIDE_SRC)) \
-	    $(GWIDE_BUILD)/fec_rx_wide.json
+	    $(GWIDE_BUILD)/fec_rx_wide.json 1.0667 constraints/fec_rx_func.sdc
 
 fec_rx_wide-%: fec_rx_wide-src
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile $* $(GWIDE_VARS)
