@@ -6,7 +6,8 @@ of findings on the plan and the requirements added the cases S1 to S3. The plan 
 saturating counters as a functional ECO on the release 1.0 database, was reviewed the same way
 and gave E1 to E5, and the plan of release 1.2, the 1000 MHz speed grade fec_rx_1000, gave G1 to
 G5. The plan of release 1.3, spare cells in fec_rx_1000b and a metal-only ECO on it, gave H1 to
-H5. Each row gives the failing
+H5, and the plan of release 1.4, fec_rx_wide on an outline 2 wide to 1 high, gave J1 to J5. Each
+row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
 named by their ``+test`` case in tests/cases, and placement runs by their record in runs/.
 
@@ -233,3 +234,57 @@ named by their ``+test`` case in tests/cases, and placement runs by their record
        tie net again after each edit.
      - the ECO log lists the 22 spares used; the spare check on the ECO database finds the used
        spares free and the 748 unused gates tied, open and dont_touch (run 012)
+   * - J1
+     - The pin and slice scripts spread the tx bits over every row up to the keep-out. The wide
+       die has 210 such rows, and bit 110 lands on row 209, which the floorplan cuts at the
+       keep-out's west edge, so the slice stage stops with "no row under" payload_q[110].
+     - serious
+     - settings(tx_rows), empty by default (every row up to the keep-out, fec_rx's 280), is 209
+       for fec_rx_wide, so the tx pins and the egress slices spread over the whole rows below the
+       cut row, 0.51 um a bit.
+     - the slice stage of fec_rx_wide places all 1,005 slice registers (run 014), and the slice
+       check holds the routed database to those sites; release 1.0's stages up to the slices give
+       byte-equal databases and slice sites before and after the change (run 014)
+   * - J2
+     - The floorplan check holds the outline to 1.4:1 and rebuilds the keep-out as a quarter by a
+       third of the die, so on the wide die it reports 115 legal rows and many cells inside its
+       keep-out and misses a cell in the lowest 6.3 um of the real one. The macro script puts the
+       east bank column at 0.30 of the width and stacks the delay line, and the views stop on any
+       shape outside fec_rx's abstract box.
+     - serious
+     - The level's shape is in its settings, with fec_rx's values as defaults: settings(aspect),
+       settings(die), settings(keepout_size) in um, settings(bank_east_column),
+       settings(bank_levels), settings(delay_arrangement) and settings(delay_stagger),
+       settings(tx_rows) and settings(abstract_box). flow/shape.tcl computes the keep-out and the
+       bank edge from them for the flow stages and for the floorplan check alike, and the check
+       takes its outline, keep-out, bank and delay-line targets from them.
+     - make fec_rx_wide-check-keepout-edge-test: the check fails on the wide placement with one
+       cell moved to (153.118, 58.050) um, inside the specification's keep-out, which the release
+       1.3 check misses; the check passes on the wide placement and routed database; the views
+       and ``[[rebuilt]]`` of fec_rx_wide (run 014)
+   * - J3
+     - The wide limits held only the command's 2% drop, so a block at 1.9% would pass and leave
+       the chip top 0.1%.
+     - serious
+     - The locked limits of fec_rx_wide hold a 1.0% drop goal per rail, and the grid has
+       fec_rx_1000's 1.7 um M8 straps (settings(pdn_m8_width)).
+     - the goals item of fec_rx_wide's sign-off (ir_drop_pct, run 014)
+   * - J4
+     - Side by side, the western delay-line macro's 192 data and mask nets face the eastern one's
+       obstructed back across about 6.5 um, and tx bits 64 to 110 have no macro pin edge beside
+       them.
+     - moderate
+     - settings(delay_arrangement) staggered: the low half on the core's south edge, the high half's
+       top one halo below the keep-out and its east edge 6.48 um (a halo, a pin channel and a halo)
+       west of the low half, both pins to the east. The 2.16 um grid of the macros' origins left
+       the high half's top 1.70 um below the keep-out, and the 0.62 um strip that fec_rx's 1.08 um
+       halo left above it held a row and an M7 stub that pdngen could not repair (PDN-0179), so
+       the wide level's halo is 1.70 um.
+     - the global-route congestion map of the first trial (no overflow on any layer) and its
+       floorplan picture (run 014)
+   * - J5
+     - 192.3 by 96.2 um is 18,499 um2, over the locked 18,491 um2 die area.
+     - moderate
+     - The die is 192.348 by 96.120 um, 348 rows inside a 1.08 um margin, 18,488.5 um2
+       (settings(die)).
+     - the goals item of fec_rx_wide's sign-off (die_area_um2, run 014)

@@ -50,3 +50,8 @@ set settings(macro_halo) 1.70
 # apart, and the 1.40 um between their halos left an M7 channel that pdngen cannot repair
 # (PDN-0179). The lowest bank's halo reaches below the core edge, so no strip is left under it.
 set settings(bank_levels) {2.16 25.92 49.68 73.44}
+
+# Spare clusters stand 1.08 um clear of the keep-out. In the first trial (run 014) detailed placement
+# moved a NOR2 of the cluster at the keep-out's south-west corner three rows up, west of the
+# keep-out, and the cluster's extent then wrapped the corner, which the spare check refuses.
+set settings(spare_keepout_clearance) 1.08

@@ -96,6 +96,8 @@ set settings(spare_cells) {
 }
 set settings(spare_rows) {{flop} {xor2 aoi22 tie} {oai22 nand2_0 nand2_1} {nor2_0 nor2_1 inv_0 inv_1 buf}}
 set settings(spare_near) {^u_control\.(?:refused_q|value_q)}
+# clearance (um) between a cluster and a hard placement blockage (the keep-out)
+set settings(spare_keepout_clearance) 0
 
 # ---- clock tree, routing and finishing (build/route) ----
 

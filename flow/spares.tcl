@@ -57,10 +57,18 @@ foreach inst [$block getInsts] {
     }
 }
 dict for {x box} $columns { lappend hard $box }
+# A level may keep the clusters further from the hard blockages, the keep-out, by
+# settings(spare_keepout_clearance) (um): detailed placement moves a cluster's cells by a few rows.
+set clearance [micron $settings(spare_keepout_clearance)]
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {[$blockage isSoft]} { lappend soft $rect } else { lappend hard $rect }
+    if {[$blockage isSoft]} {
+        lappend soft $rect
+    } else {
+        lappend hard [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
 }
 puts "spares: [dict size $columns] slice columns, [llength $hard] hard and [llength $soft] soft boxes to avoid"
 
