@@ -5,7 +5,100 @@ fec_rx is hardened as one flat block, one instance per optical lane. These notes
 top needs to place, connect, time and check it. The ports and their behaviour are in the interface
 document (fec_rx interface), and the code and pipeline in the specification. Every figure below is
 from run 008, the release 1.0 run, unless another run is named. The part for tape-out is
-fec_rx_1000b (Release 1.3).
+fec_rx_1000b (Release 1.3). The block for the 400G cable chip is fec_rx_wide (Release 1.4).
+
+Release 1.4: fec_rx_wide for the 400G cable chip
+------------------------------------------------
+
+fec_rx_wide is the block for the four-lane 400G cable chip, whose lane pitch leaves about 96 um of
+height per lane. It has release 1.1's function (saturating counters), fec_rx's ports, clock,
+modes, port budgets and latencies, and spare cells as in fec_rx_1000b, on an outline 2 wide to 1
+high. The figures below are run 014's (the trial); the release run will confirm them. Take its
+views from build/fec_rx_wide/route/views of ``make signoff``; its LEF is committed as
+views/release-1.4/fec_rx.lef.
+
+Outline and keep-out. The block is a rectangle of 192.348 by 96.120 um. The north-east corner, from
+(152.118, 57.780) to (192.348, 96.120), is the keep-out for the lane monitor, the same 40.230 by
+38.340 um box as fec_rx's. The block has no rows, cells, wires or supply metal there, and its LEF
+obstructs every layer over the whole die, M1 to M9 and Pad. The supply pins are the M9 straps of
+VDD and VSS, 1.6 um wide at a 10.8 um pitch, as in fec_rx.
+
+Pins. Every signal pin is on M4 at the die edge, each bus in bit order from the south, with each
+data bit on the row of its bit-slice registers. The tx pins spread over the 209 whole rows below
+the keep-out (0.27 um rows, 0.51 um a bit), so tx_data is denser than in fec_rx (0.69 um a bit).
+Put the lane DSP on the west side and the RS encoder on the east side, as the port budgets assume.
+
+=========== ===== ============ ==========================================
+pins        edge  bits         y (um)
+=========== ===== ============ ==========================================
+rx_data     west  0 to 127     1.500 to 94.620
+rx_valid    west               46.572
+rx_ctrl     west               47.244
+clk         west               48.060
+rst_n       west               48.876
+scan_en     west               49.548
+scan_in     west  0 to 15      4.044 to 92.076
+tx_data     east  0 to 110     1.212 to 57.372
+tx_valid    east               29.580
+tx_ctrl     east               30.108
+scan_out    east  0 to 15      3.084 to 56.028
+=========== ===== ============ ==========================================
+
+Clock. ``clk`` is the only clock, at 937.5 MHz in functional operation and 100 MHz in scan shift,
+and the block builds its own tree behind its clock gates. The tree spans the 192 um width. For the
+top's clock balancing, the insertion delay from the clk pin to the registers is:
+
+========== ============== ============================= =============================
+corner     mean arrival   registers, earliest to latest register files
+========== ============== ============================= =============================
+SS         309.9 ps       253.0 to 307.8 ps             244.8 to 284.9 ps
+TT         230.5 ps       186.1 to 230.9 ps             181.9 to 212.0 ps
+FF         185.6 ps       148.7 to 187.7 ps             146.4 to 170.9 ps
+========== ============== ============================= =============================
+
+As for fec_rx, the mean arrival is the views' and the other columns are early arrivals from
+``make fec_rx_wide-report-clock-groups``, with the register files by the mean of their two clock
+pins; the earliest is the high delay-line half. The port registers stand within 37.8 ps of the
+mean arrival at SS (limit 53.3 ps).
+
+Port budgets. They are fec_rx's: inputs arrive from 0 to 425 ps after the mean clock arrival,
+driven by a BUFx4 or weaker, and outputs leave from 0 to 530 ps before the next edge into 5 fF, in
+functional mode; 3 ns each way in shift. The Liberty models of the views give the block's own port
+figures in ps against the clock edge at the clk pin, over the bits and both edges:
+
+============== =============== =============== ===============
+figure         SS              TT              FF
+============== =============== =============== ===============
+rx_data setup  -150 to -104    -120 to -97     -103 to -88
+rx_data hold   139 to 175      116 to 141      104 to 124
+rx_ctrl,       -94 to -68      -78 to -62      -68 to -58
+rx_valid setup
+rx_ctrl,       140 to 177      114 to 141      99 to 122
+rx_valid hold
+tx_* clock to  356 to 396      265 to 297      211 to 240
+output
+============== =============== =============== ===============
+
+Supply and power. The block's own static drop at the functional workload's power, fed at its M9
+pins, is 0.77% on VDD and 0.81% on VSS, worst at the register files, within the 1.0% per rail that
+the top leaves the block. Power in functional mode at SS is 74.4 mW per lane, of which 61.6 mW are
+the register files (their Liberty power plus the specification's figures, as for fec_rx; see
+Power), 3.7 mW the clock tree, 4.6 mW the registers and 4.5 mW the combinational logic. Budget
+74.4 mW per lane.
+
+Timing margins. Setup at SS has +33.7 ps (decoder 0's second stage to its result). Hold at FF has
++13.7 ps, at a register-file input (ingress row_q[91] to bank 5), and +36.8 ps at SS; every path
+under 15 ps at FF was repaired to 15 ps on extracted parasitics.
+
+Scan and spares. The 16 chains hold 4,259 flops, the 89 spare flops among them: chains 5, 10 and
+15 have 267 flops (odd parity), the others 266 (even). Their order is in fec_rx_scan_chains.tsv.
+89 clusters of 12 spare cells, as in fec_rx_1000b (Release 1.3), lie over the rows, 1,068 cells and
+122.0 um2 (1.7% of the cell area), no standard cell further than 11.0 um from one, none in the
+keep-out, a macro halo or a slice column, and each at least 1.08 um from the keep-out. A metal fix
+on fec_rx_wide is made as fec_rx_1000b-eco2 was.
+
+What sign-off did not check is as for fec_rx: DRC ran on 40 of the die's 200 windows, LVS traced
+metal to pins, and timing and power through the register files rest on their typical-only views.
 
 Release 1.3: the tape-out part
 ------------------------------

@@ -258,3 +258,21 @@ scripts/eco2_points.py checks each join before the ECO places a gate. It simulat
 unit's 279 register cones on 8,192 vectors, a quarter of them reads of address 9, with the joins
 applied, and requires every register's next state to equal the start netlist's except the refused
 bit and the data bits of a read of address 9.
+
+Release 1.4: fec_rx_wide
+------------------------
+
+fec_rx_wide has the function of release 1.1 at 937.5 MHz. ``make fec_rx_wide-design`` writes its
+design file for its own copy of the patched RTL and model under build/fec_rx_wide/src, with fec_rx's
+period and functional SDC, and the bench and the twelve cases at the root. Its spares add no
+function, as in fec_rx_1000b. CI runs its lock, design and bench checks, its stages up to the slice
+sites and ``--early`` on its synthesized netlist.
+
+In both passes of run 014 the sign-off command passed the bench (one row per cycle, a row latency
+of 42 cycles), coverage (100% of lines and branches, with release 1.1's one exclusion) and mutants:
+28 of 30 caught over all modules and 19 of 20 in control logic, with survivors 10, 11 and 108 as in
+release 1.1. Equivalence with its own synthesis passed all six items, and the rtl check leaves the
+same 51 syndrome points to 20,000 random cycles as every release. The saturation test and the
+patched model's self-test passed on its copy, and the scan flush shifted through all 16 chains with
+the 89 spare flops on them.
+

@@ -52,6 +52,14 @@ run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   are
                                                                              7,247 cells
 013 745144c    5, 56,110 ECO,       +21.2   0       +14.1    -         0     18,490 die,     1,005, 0.000  57,217
                          sign-off                                            7,247 cells
+014 ed2fe2e    5, 55,526 global     +27.2   0       +15.0    0         -     18,488 die      -             -
+                         route
+014 ed2fe2e    5, 55,526 sign-off   +40.2   0       +14.4    0         0     18,488 die,     1,005, 0.000  57,050
+                                                                             7,235 cells
+014 4177686    5, 55,526 global     +23.7   0       +15.0    0         -     18,488 die      -             -
+                         route
+014 b90564e    5, 55,526 sign-off   +33.7   0       +13.7    0         0     18,488 die,     1,005, 0.000  56,997
+                                                                             7,232 cells
 === ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
 
 Run 003's slack is at global route, run 004's on extracted parasitics; its DRC count is the
@@ -72,7 +80,11 @@ and the speed grade at 1000 MHz (third row, equal to run 010's third pass). Run 
 with spare cells (first row, with 924 spares among its cells), and of its metal ECO
 fec_rx_1000b-eco2 (second row; files.synth with 56,110 cells, slices not checked in the trial);
 both failed sign-off only on the record, as they had no row yet. Run 013 is the release 1.3 run:
-one make signoff that built all five levels, the first three equal to run 011's. Each run that decided something has a record in this folder, named by its number.
+one make signoff that built all five levels, the first three equal to run 011's. Run 014 is the
+trial of fec_rx_wide, the block on a 2:1 outline: its first pass (fec_rx_wide's die of 18,488 um2,
+1,068 spares among its cells) passed sign-off but failed our spare check, and its second pass, with
+the spare clusters kept clear of the keep-out, passed both; its global-route rows give the flow's
+own slack on estimated parasitics, which its repair holds above a 10 ps margin. Each run that decided something has a record in this folder, named by its number.
 
 RTL freeze
 ----------

@@ -79,3 +79,19 @@ fec_rx_1000b-eco2,setup_slack_ns,0.021216
 fec_rx_1000b-eco2,synth_cells,56110
 fec_rx_1000b-eco2,timed_endpoints,18330
 fec_rx_1000b-eco2,wire_length_um,393824
+fec_rx_wide,bench_row_latency_cycles,42
+fec_rx_wide,bench_rows_per_cycle,1
+fec_rx_wide,bench_steady_end_ns,2889.97
+fec_rx_wide,bench_steady_start_ns,50.683
+fec_rx_wide,cell_area_um2,7232.48
+fec_rx_wide,core_area_um2,17870.1
+fec_rx_wide,die_area_um2,18488.5
+fec_rx_wide,excepted_endpoints,0
+fec_rx_wide,exceptions,2
+fec_rx_wide,hold_slack_ns,0.01373
+fec_rx_wide,period_ns,1.06667
+fec_rx_wide,power_mw,74.4444
+fec_rx_wide,setup_slack_ns,0.033668
+fec_rx_wide,synth_cells,55526
+fec_rx_wide,timed_endpoints,18354
+fec_rx_wide,wire_length_um,391867

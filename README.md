@@ -7,7 +7,9 @@ row to the host-side RS encoder. It runs on one 937.5 MHz clock on ASAP7 and is 
 flat block of about 55,000 cells and ten fakeregfile macros. Its speed grade fec_rx_1000 (release
 1.2) is the same block with saturating counters, closed at 1000 MHz on the same outline and pins,
 and fec_rx_1000b (release 1.3) is the speed grade with spare cells, the part for tape-out, with a
-first metal-only fix, fec_rx_1000b-eco2, that adds a revision register.
+first metal-only fix, fec_rx_1000b-eco2, that adds a revision register. fec_rx_wide (release 1.4,
+in progress) is release 1.1's function at 937.5 MHz on an outline 2 wide to 1 high, with spare
+cells, for a four-lane 400G cable chip.
 
 ![fec_rx floorplan](doc/layout.png)
 
@@ -20,8 +22,15 @@ The eight virtual-buffer banks stand in two columns on the west with the syndrom
 them, the window fills the centre with the decoders around it, and the two delay-line macros stand
 on the east below the keep-out in the north-east corner. Unnamed gates take the unit of the cells
 they drive. The release 1.1 ECO adds 365 small gates beside their neighbours and moves nothing.
-doc/layout_1000b.png draws fec_rx_1000b the same way (run 013); its 77 spare clusters are among the
-grey cells.
+doc/layout_1000b.png draws fec_rx_1000b the same way (run 013), from before the spares had a colour
+of their own, so its 77 spare clusters are among the grey cells; the release run of release 1.4
+draws it again with them in purple.
+
+![fec_rx_wide floorplan](doc/layout_wide.png)
+
+doc/layout_wide.png is fec_rx_wide's final database from run 014, with the same legend and the
+spare cells in purple: the banks in the west 35 um, the window over the centre with the decoders
+east of it and under the keep-out, and the two delay-line halves staggered below the keep-out.
 
 ## Releases
 
@@ -33,11 +42,24 @@ Each release is named by the commit of its release run. The repository carries n
 | 1.1 | fec_rx-eco1 | signoff/fec_rx_eco1.toml | run 009 | cf24990 |
 | 1.2 | fec_rx_1000 | signoff/fec_rx_1000.toml | run 011 | f84ff92 |
 | 1.3 | fec_rx_1000b, fec_rx_1000b-eco2 | signoff/fec_rx_1000b.toml, signoff/fec_rx_1000b_eco2.toml | run 013 | 745144c |
+| 1.4 | fec_rx_wide | signoff/fec_rx_wide.toml | not yet run (trial: run 014) | - |
 
 Run 013 rebuilt releases 1.0 to 1.2 from the same commit, and their final netlists and DEFs equal
 run 011's byte for byte.
 
 ## Status
+
+Release 1.4 is in progress. fec_rx_wide is built and signed off in its trial, run 014, on the
+scripts of commit b90564e:
+
+```
+SIGNOFF PASS fec_rx_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
+```
+
+(with `--record`, which writes the record instead of comparing it), and our own checks passed on
+it. Its release run, two clean `make signoff` runs of one commit (`SIGNOFF_PHASE=1`, releases 1.0
+to 1.2, and `SIGNOFF_PHASE=2`, releases 1.3 and 1.4), has not been completed, and release 1.4 is
+not released until it has.
 
 Release 1.3 is signed off. Run 013 built all five levels from a clean clone of commit
 745144c with an empty build folder: release 1.0 from the locked RTL, the release 1.1 ECO on
@@ -68,28 +90,88 @@ signoff/pending is empty. The RTL of release 1.0 is frozen at commit 37aca50 and
 outline at 160.758 x 115.020 um. The final netlists and DEFs of releases 1.0 to 1.2 from run 013
 are byte-equal to run 011's.
 
-| target | specification | release 1.0 | release 1.1 | fec_rx_1000 | fec_rx_1000b | fec_rx_1000b-eco2 |
-|---|---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +34.9 ps | +31.9 ps, every mode and corner | +20.6 ps at 1000 MHz | +20.5 ps at 1000 MHz | +21.2 ps at 1000 MHz |
-| hold, 8 ps uncertainty | slack >= 0 | +13.1 ps at FF, +37.6 ps at SS | +13.5 ps at FF, +36.5 ps at SS | +13.5 ps at FF, +36.0 ps at SS | +9.6 ps at FF, +34.3 ps at SS | +14.1 ps at FF, +35.2 ps at SS |
-| clock pin slew at TT | at most 60 ps | 46.0 ps | 46.0 ps | 37.0 ps | 37.0 ps | 37.0 ps |
-| port registers against the mean clock arrival | within 5% of the period | 45.4 ps at SS | 45.3 ps at SS (limit 53.3) | 22.4 ps at SS (limit 50) | 14.8 ps at SS (limit 50) | 14.4 ps at SS |
-| die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same | the same, LEF equal to release 1.0's | the same, LEF equal | the same, LEF equal |
-| starting utilization outside the keep-out | 50% | 49.9% | 49.9% (release 1.0 placement) | 49.9% | 50.6% with the spares | its base's |
-| SLVT share | at most 25% of cells | 4.4% of 55,796 cells | 4.4% of 56,167 cells | 10.7% of 56,012 cells | 10.4% of 57,217 cells | 10.4% of 57,217 cells |
-| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) |
-| slew, capacitance, fanout | Liberty limits | pass | pass | pass | pass | pass |
-| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same | the same | the same | the same |
-| keep-out | no cells, wires or supply metal | empty, all layers obstructed | the same | the same | the same | the same |
-| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | pass, the same | pass, the same | pass, the same | pass, the same |
-| throughput | one row per cycle | 1.0 rows per cycle (bench workload) | the same | the same | the same | the same |
-| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | the same | the same | the same | the same |
-| cells | about 50,000 | 55,412 synthesized, 49,643 without buffers, 55,796 placed | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,526 synthesized, 56,012 placed | 55,526 synthesized, 57,217 placed (924 spares) | 56,110 in files.synth, 57,217 placed (22 spares used) |
-| power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) | 73.8 mW, the same split | 79.0 mW at 1000 MHz (65.7 mW register files) | 79.4 mW at 1000 MHz (65.7 mW register files) | 79.4 mW |
+| target | specification | release 1.0 | release 1.1 | fec_rx_1000 | fec_rx_1000b | fec_rx_1000b-eco2 | fec_rx_wide |
+|---|---|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +34.9 ps | +31.9 ps, every mode and corner | +20.6 ps at 1000 MHz | +20.5 ps at 1000 MHz | +21.2 ps at 1000 MHz | +33.7 ps |
+| hold, 8 ps uncertainty | slack >= 0 | +13.1 ps at FF, +37.6 ps at SS | +13.5 ps at FF, +36.5 ps at SS | +13.5 ps at FF, +36.0 ps at SS | +9.6 ps at FF, +34.3 ps at SS | +14.1 ps at FF, +35.2 ps at SS | +13.7 ps at FF, +36.8 ps at SS |
+| clock pin slew at TT | at most 60 ps | 46.0 ps | 46.0 ps | 37.0 ps | 37.0 ps | 37.0 ps | 43.1 ps |
+| port registers against the mean clock arrival | within 5% of the period | 45.4 ps at SS | 45.3 ps at SS (limit 53.3) | 22.4 ps at SS (limit 50) | 14.8 ps at SS (limit 50) | 14.4 ps at SS | 37.8 ps at SS (limit 53.3) |
+| die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same | the same, LEF equal to release 1.0's | the same, LEF equal | the same, LEF equal | 18,488.5 um2, 192.348 x 96.120 um (its own outline), LEF committed |
+| starting utilization outside the keep-out | 50% | 49.9% | 49.9% (release 1.0 placement) | 49.9% | 50.6% with the spares | its base's | 50.8% with the spares |
+| SLVT share | at most 25% of cells | 4.4% of 55,796 cells | 4.4% of 56,167 cells | 10.7% of 56,012 cells | 10.4% of 57,217 cells | 10.4% of 57,217 cells | 10.5% of 56,997 cells |
+| static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.77% VDD, 0.81% VSS (goal 1.0%) |
+| slew, capacitance, fanout | Liberty limits | pass | pass | pass | pass | pass | pass |
+| slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same | the same | the same | the same | 1,005 of 1,005 at their sites (0.000 um) |
+| keep-out | no cells, wires or supply metal | empty, all layers obstructed | the same | the same | the same | the same | its own 40.230 x 38.340 um box, empty, all layers obstructed |
+| DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same (DRC on 40 of 200 windows) |
+| throughput | one row per cycle | 1.0 rows per cycle (bench workload) | the same | the same | the same | the same | the same |
+| row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | the same | the same | the same | the same | the same |
+| cells | about 50,000 | 55,412 synthesized, 49,643 without buffers, 55,796 placed | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,526 synthesized, 56,012 placed | 55,526 synthesized, 57,217 placed (924 spares) | 56,110 in files.synth, 57,217 placed (22 spares used) | 55,526 synthesized, 56,997 placed (1,068 spares) |
+| power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) | 73.8 mW, the same split | 79.0 mW at 1000 MHz (65.7 mW register files) | 79.4 mW at 1000 MHz (65.7 mW register files) | 79.4 mW | 74.4 mW (61.6 mW register files) |
 
-Every figure in the table is run 013's. Verification (model, cases, bench, coverage, mutants, the
+Every figure in the table is run 013's, except fec_rx_wide's, which are run 014's (the trial). Verification (model, cases, bench, coverage, mutants, the
 saturation test and the revision test) is described in the verification document (fec_rx
 verification), and what the chip top needs in the integration notes.
+
+## Release 1.4
+
+Release 1.4 builds fec_rx_wide for a second chip, a four-lane 400G cable chip whose lane blocks
+stack at a pitch that leaves about 96 um of height per lane. fec_rx is 115 um high and does not
+fit. fec_rx_wide is release 1.1's function (the release 1.0 RTL with the saturating-counter patch)
+at 937.5 MHz on an outline of 192.348 by 96.120 um, 2 wide to 1 high at fec_rx's area, with spare
+cells as in fec_rx_1000b. It has fec_rx's SDCs, ports, latencies and every target of requirement
+6; its own outline and keep-out take the place of requirement 5's, and the specification states
+them (specification, fec_rx_wide: the outline for a second chip). What the new chip's top needs is
+in the integration notes (Release 1.4: fec_rx_wide for the 400G cable chip). The trial is run 014.
+
+fec_rx_wide runs through the fec_rx flow, not a copy of it. Every value of the released scripts
+that assumed fec_rx's shape is now a setting whose default is fec_rx's, and flow/fec_rx_wide.tcl
+sets the wide ones:
+
+| setting | fec_rx (default) | fec_rx_wide |
+|---|---|---|
+| die, aspect | 160.758 x 115.020 um, 1.4 | 192.348 x 96.120 um (348 rows), 2.0 |
+| keepout_size | empty: a quarter by a third of the die | 40.230 x 38.340 um, from (152.118, 57.780) |
+| tx_rows | empty: every row up to the keep-out (280) | 209, the whole rows below the cut row |
+| bank_east_column, bank_levels | 0.30 of the width, each level on a quarter of the core | 35.0 um, origins at 2.16, 25.92, 49.68 and 73.44 um |
+| delay_arrangement, delay_stagger | stacked | staggered, the high half 6.48 um west of the low half |
+| macro_halo | 1.08 um | 1.70 um |
+| abstract_box | release 1.0's box, from 0.715 um up | the whole die |
+| pdn_m8_width | 1.0 um | 1.7 um, as fec_rx_1000 |
+| spare_pitch, spare_keepout_clearance | 0 (no spares), 0 | 19 um, 1.08 um |
+
+- flow/shape.tcl computes the keep-out box and the east bank edge from the settings, for the flow
+  stages and for scripts/check_floorplan.tcl alike. The floorplan and scan check takes its outline,
+  keep-out, bank and delay-line targets from the level's settings; the pin sides, chains, layers
+  and the 50% band stay the specification's. `make fec_rx_wide-check-keepout-edge-test` shows it
+  failing on a wide placement with one cell just inside the specification's keep-out, in the band
+  that a keep-out of a third of the height misses.
+- flow/fec_rx_wide.mk runs any flow or check target on build/fec_rx_wide with fec_rx's SDC and the
+  wide settings, 8 threads throughout. `make fec_rx_wide-design` writes the level's design file
+  with fec_rx's period and functional SDC.
+- signoff/fec_rx_wide.toml includes the locked signoff/fec_rx_wide.limits.toml (fec_rx's bars,
+  die area at most 18,491 um2 and static drop at most 1.0% per rail as goals) and compares each
+  rebuild's LEF with the committed views/release-1.4/fec_rx.lef under `[[rebuilt]]`.
+- With the defaults, release 1.0's stages from the floorplan to the slices give byte-equal
+  databases and slice sites before and after the change (run 014).
+
+The trial, run 014, built the level twice from synthesis. The floorplan needed two changes before
+its grid would build. The high delay-line half's origin must lie on the 2.16 um grid that its M4
+pins and the rows share, so its top stands 1.70 um below the keep-out; with fec_rx's 1.08 um halo
+the strip left between halo and keep-out held a row over the macro and an M7 stub that the grid
+generator could not repair, so the level's halo is 1.70 um. And the bank levels snapped down from
+the quarters of the core stood only 1.40 um apart between halos at the bottom, another unrepaired
+M7 channel, so the levels stand 23.76 um apart. The first pass then closed at global route with no
+overflow and passed sign-off, but the spare check failed: detailed placement had moved one NOR2 of
+the cluster at the keep-out's south-west corner three rows up, and the cluster then wrapped the
+corner. The second pass keeps the clusters 1.08 um clear of the keep-out.
+
+Second pass (run 014), against fec_rx (run 013): setup at SS +33.7 ps (+34.9), hold at FF +13.7 ps
+(+13.1), port skew 37.8 ps (45.4), SLVT 10.5% (4.4%), starting utilization 0.508 (0.499), 56,997
+cells with 1,068 spares (55,796), drop 0.77% and 0.81% (0.86% and 0.97%), power 74.4 mW (73.8 mW),
+wire length 391,867 um (380,735 um), mean insertion delay at SS 309.9 ps (311.5 ps), 2,015 hold
+buffers (2,014). All 1,005 slice registers sit at their sites (0.000 um), and the LEF of both passes
+is the committed views/release-1.4/fec_rx.lef.
 
 ## Release 1.3
 
@@ -244,6 +326,22 @@ times, the worst paths and the views.
 
 ## What is open
 
+- Release 1.4's release run has not been completed: two clean `make signoff` runs of one commit,
+  `SIGNOFF_PHASE=1` and `SIGNOFF_PHASE=2`, then `signoff run --release` on all six configurations.
+  Until then fec_rx_wide is signed off in its trial only (run 014).
+- Run 013's build folder did not survive the change of machine, and no record kept hashes of its
+  final netlists and DEFs, so the release run can show releases 1.0 to 1.3 equal to run 013 only
+  by their recorded sign-off figures (runs/signoff.csv), not byte for byte. Release 1.0's stages up
+  to the slice sites were shown byte-equal before and after the shape settings (run 014). The
+  release run's records give the sha256 of every level's final netlist and DEF, for later
+  releases to compare with.
+- fec_rx_wide's SLVT share is 10.5%, against 4.4% in fec_rx: the global placement's repair swapped
+  more paths on the wider die. It is under the 25% limit and the level's 15% budget; which paths
+  drove it was not traced.
+- fec_rx_wide's macro halo is 1.70 um, not fec_rx's 1.08, because the high delay-line half's top
+  cannot sit nearer the keep-out on the macros' 2.16 um origin grid (runs, run 014).
+- fec_rx_wide has 89 spare clusters (fec_rx_1000b 77), 1.7% of its cell area; its metal ECO flow
+  is fec_rx_1000b's, and no fix on fec_rx_wide has been made or tried.
 - fec_rx_1000b has 77 spare clusters, not the plan's about 55. The grid alone would give 60, and
   the reach of 12 um from every standard cell needs 16 more in the narrow strips beside the macro
   columns. They take 1.5% of the cell area, and starting utilization stays inside the 50% band.
@@ -305,7 +403,9 @@ and corner, the slice sites, the scan chain order, the port figures of the model
 with sizes and sha256 sums. Each SDC is read back alone and the LEF is checked against the
 floorplan, both also on a bad input. The standalone SDCs count the port budgets from sign-off's
 reference register, and reproduce sign-off's port slack within 0.05 ps except shift output setup
-(integration notes, Views). Only the release 1.0 LEF is committed, under views/.
+(integration notes, Views). `make fec_rx_wide-views` writes those of fec_rx_wide into
+build/fec_rx_wide/route/views. The release 1.0 LEF and the release 1.4 LEF are committed, under
+views/.
 
 ## Layout of the repository
 
@@ -318,10 +418,10 @@ reference register, and reproduce sign-off's port slack within 0.05 ps except sh
 | tests/ | unit benches of our own checks; tests/cases holds the bench cases and bad inputs |
 | tb/ | the self-checking testbench |
 | constraints/ | SDC for the func mode of fec_rx and of fec_rx_1000, and the shared shift mode |
-| flow/ | synthesis settings, our own OpenROAD stages, the spare stage, the ECO stages and the settings of the speed grades |
+| flow/ | synthesis settings, our own OpenROAD stages, the spare stage, the ECO stages, the shape procedures and the settings of the speed grades and of fec_rx_wide |
 | scripts/ | our own checks, reports and CI steps |
-| signoff/ | sign-off configurations of the five levels, the specification's limits and open items |
-| views/ | the committed release 1.0 LEF abstract |
+| signoff/ | sign-off configurations of the six levels, the specification's limits and open items |
+| views/ | the committed LEF abstracts of release 1.0 (fec_rx and the parts in its site) and release 1.4 (fec_rx_wide) |
 | doc/ | specification, interface, verification, design review, integration notes |
 | runs/ | the run table and the records of runs that decided something |
 
@@ -342,14 +442,20 @@ example, and `make fec_rx_1000b-check-spares fec_rx_1000b-check-spares-test` for
 `make eco2 eco2-gds eco2-views eco2-layers` runs the metal ECO on fec_rx_1000b's routed database (8
 threads), its views and the list of layers it changed, `make eco2-synth eco2-synth-netlist` the
 synthesis of the patched RTL and the ECO level's files.synth, and `make check-revision
-check-revision-test` the revision test.
+check-revision-test` the revision test. `make fec_rx_wide-TARGET` runs the flow, view and check
+targets on fec_rx_wide in build/fec_rx_wide (8 threads throughout), and
+`make fec_rx_wide-check-keepout-edge-test` shows the floorplan check failing on a wide placement
+with a cell in the keep-out.
 
-`make signoff` does all of that from a clean checkout, runs the sign-off command on all five levels
-and our own checks on the five databases: slice sites, floorplan and keep-out, SLVT share, spares,
+`make signoff` does all of that from a clean checkout, runs the sign-off command on all six levels
+and our own checks on the six databases: slice sites, floorplan and keep-out, SLVT share, spares,
 four-state reset simulation on both netlists, scan flush through all 16 chains, the saturation and
 revision tests and the views' checks, each also on a bad input where it has one. It ends with the
 hold-buffer and clock-group reports and the pictures. `SIGNOFF_ARGS=--record make signoff` renews
-runs/signoff.csv. Its phases keep the threads in use within 15, and no two detailed routes run at
+runs/signoff.csv. `SIGNOFF_PHASE=1 make signoff` builds and checks releases 1.0 to 1.2 alone,
+and `SIGNOFF_PHASE=2 make signoff` releases 1.3 and 1.4 alone (with release 1.0's stages up to the
+slice sites, against which fec_rx_1000b is held), each from an empty build folder; unset, both run
+in turn. Its steps keep the threads in use within 15, and no two detailed routes run at
 once, since each takes about 20 GB of the machine's 47. A stage reruns only when the content of one
 of its inputs changed. On this machine (15 cores, 47 GB) run 013 took 212.3 minutes from an
 empty build folder: both placements 9, release 1.0 to its views 41, the ECO with its views 15
@@ -366,7 +472,7 @@ Other targets: `make cases`, `make bench`, `make synth`, `make picture PICTURE_D
 The machine's ASAP7 kit and OpenROAD-flow-scripts, Yosys with read_slang, OpenROAD, Verilator,
 Icarus Verilog, tclsh, KLayout's Python module and the `signoff` command, which is the project's
 sign-off. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml` for fec_rx, fec_rx_eco1,
-fec_rx_1000, fec_rx_1000b and fec_rx_1000b_eco2 counts as signed off.
+fec_rx_1000, fec_rx_1000b, fec_rx_1000b_eco2 and fec_rx_wide counts as signed off.
 
 ## Test command
 
