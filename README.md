@@ -395,7 +395,7 @@ times, the worst paths and the views.
 speed grade into build/fec_rx_1000/route/views, `make fec_rx_1000b-views` those of the tape-out
 part into build/fec_rx_1000b/route/views, and `make eco2-views` those of its metal fix into
 build/fec_rx_1000b_eco2/views, each Liberty corner in a session of its own.
-`make signoff` runs all five: the GDS with
+`make signoff` runs all six: the GDS with
 the register files as empty cells, the LEF abstract (pins on M4 in bit order, every layer
 obstructed over the keep-out, VDD and VSS on M9), the netlist without filler and tap cells, SPEF
 and a Liberty timing model for the slow, typical and fast corners, a standalone SDC for each mode
@@ -483,12 +483,14 @@ make ci
 It runs the model self-test, checks that the committed cases match their generator, runs
 `signoff run signoff/fec_rx.toml --only lock,design,bench,coverage,mutants`, the ECO level's lock,
 design and bench checks on the patched copy, the patched model's self-test and the saturation test
-(also on its bad inputs), the speed grade's and fec_rx_1000b's lock, design and bench checks, and
-for the metal ECO level its lock, design and bench checks, the patched model's self-test, a check
-that its config case matches its generator and the revision test with its bad inputs. It takes the
-flow through placement (global placement without timing drive, to keep CI short) with the
-syntheses of both ECO levels and both speed grades beside it, runs `signoff run --early` on the
-four synthesized netlists and on the placed database, and runs our own floorplan, cell, reset and
-scan checks, each also on a bad input that must fail. On a clean clone of commit 745144c with an
-empty HOME it passed 32 steps in 18 min 27 s, at low priority beside release 1.0's detailed route
-in run 013.
+(also on its bad inputs), the speed grade's, fec_rx_1000b's and fec_rx_wide's lock, design and
+bench checks, and for the metal ECO level its lock, design and bench checks, the patched model's
+self-test, a check that its config case matches its generator and the revision test with its bad
+inputs. It takes the flow through placement (global placement without timing drive, to keep CI
+short) with the syntheses of both ECO levels and both speed grades and fec_rx_wide's stages up to
+its slice sites beside it, runs `signoff run --early` on the five synthesized netlists and on the
+placed database, and runs our own floorplan, cell, reset and scan checks, each also on a bad input
+that must fail. On a clean clone of commit f352901 with an empty HOME it passed 35 steps in 23 min
+58 s, at low priority beside release 1.0's detailed route in run 015; on the commit before the
+wide level's design-file fix it passed 34 of 35 in 17 min 50 s, failing the wide level's early sdc
+item on the speed grade's clock target, which that fix corrected.
