@@ -100,6 +100,10 @@ The second pass::
 
     SIGNOFF PASS fec_rx_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+and again without ``--record`` on commit 97b41b5, after its rows were committed, comparing them::
+
+    SIGNOFF PASS fec_rx_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+
 ==================================== ===================== ===========================
 figure                               fec_rx, run 013       fec_rx_wide, run 014
 ==================================== ===================== ===========================

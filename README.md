@@ -56,8 +56,14 @@ scripts of commit b90564e:
 SIGNOFF PASS fec_rx_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
-(with `--record`, which writes the record instead of comparing it), and our own checks passed on
-it. Its release run, two clean `make signoff` runs of one commit (`SIGNOFF_PHASE=1`, releases 1.0
+(with `--record`, which writes the record instead of comparing it), and again without it once its
+rows were committed:
+
+```
+SIGNOFF PASS fec_rx_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+
+Our own checks passed on it. Its release run, two clean `make signoff` runs of one commit (`SIGNOFF_PHASE=1`, releases 1.0
 to 1.2, and `SIGNOFF_PHASE=2`, releases 1.3 and 1.4), has not been completed, and release 1.4 is
 not released until it has.
 
