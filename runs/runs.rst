@@ -60,6 +60,12 @@ run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   are
                          route
 014 b90564e    5, 55,526 sign-off   +33.7   0       +13.7    0         0     18,488 die,     1,005, 0.000  56,997
                                                                              7,232 cells
+015 b90564e    5, 55,412 sign-off   +34.9   0       +13.1    0         0     18,490 die,     1,005, 0.000  55,796
+                                                                             7,106 cells
+015 b90564e    5, 55,582 ECO,       +31.9   0       +13.5    -         0     18,490 die,     1,005, 0.000  56,167
+                         sign-off                                            7,142 cells
+015 b90564e    5, 55,526 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
+                                                                             7,115 cells
 === ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
 
 Run 003's slack is at global route, run 004's on extracted parasitics; its DRC count is the
@@ -84,7 +90,9 @@ one make signoff that built all five levels, the first three equal to run 011's.
 trial of fec_rx_wide, the block on a 2:1 outline: its first pass (fec_rx_wide's die of 18,488 um2,
 1,068 spares among its cells) passed sign-off but failed our spare check, and its second pass, with
 the spare clusters kept clear of the keep-out, passed both; its global-route rows give the flow's
-own slack on estimated parasitics, which its repair holds above a 10 ps margin. Each run that decided something has a record in this folder, named by its number.
+own slack on estimated parasitics, which its repair holds above a 10 ps margin. Run 015 is the first of the
+two runs of release 1.4's release run: releases 1.0 to 1.2 on commit b90564e, every recorded
+figure equal to run 013's. Each run that decided something has a record in this folder, named by its number.
 
 RTL freeze
 ----------

@@ -63,9 +63,11 @@ rows were committed:
 SIGNOFF PASS fec_rx_wide: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
-Our own checks passed on it. Its release run, two clean `make signoff` runs of one commit (`SIGNOFF_PHASE=1`, releases 1.0
-to 1.2, and `SIGNOFF_PHASE=2`, releases 1.3 and 1.4), has not been completed, and release 1.4 is
-not released until it has.
+Our own checks passed on it. Its release run is two clean `make signoff` runs of commit b90564e (`SIGNOFF_PHASE=1`, releases
+1.0 to 1.2, and `SIGNOFF_PHASE=2`, releases 1.3 and 1.4). The first, run 015, passed 42 of 42
+steps in 154 minutes; its three SIGNOFF lines and their `--release` runs passed, and `--record`
+left every recorded figure of the three levels equal to run 013's (runs, run 015). The second has
+not been run, and release 1.4 is not released until it has.
 
 Release 1.3 is signed off. Run 013 built all five levels from a clean clone of commit
 745144c with an empty build folder: release 1.0 from the locked RTL, the release 1.1 ECO on
@@ -332,9 +334,10 @@ times, the worst paths and the views.
 
 ## What is open
 
-- Release 1.4's release run has not been completed: two clean `make signoff` runs of one commit,
-  `SIGNOFF_PHASE=1` and `SIGNOFF_PHASE=2`, then `signoff run --release` on all six configurations.
-  Until then fec_rx_wide is signed off in its trial only (run 014).
+- Release 1.4's release run has not been completed: its first run (run 015, `SIGNOFF_PHASE=1` on
+  b90564e) passed, and the second (`SIGNOFF_PHASE=2` on the same commit, then `signoff run
+  --release` on fec_rx_1000b, fec_rx_1000b_eco2 and fec_rx_wide) has not been run. Until then
+  fec_rx_wide is signed off in its trial only (run 014).
 - Run 013's build folder did not survive the change of machine, and no record kept hashes of its
   final netlists and DEFs, so the release run can show releases 1.0 to 1.3 equal to run 013 only
   by their recorded sign-off figures (runs/signoff.csv), not byte for byte. Release 1.0's stages up
