@@ -40,7 +40,8 @@ last 39 rows wait inside until the next rows come or a reset discards them.
 
 Traffic rule. While rows flow, the DSP sends at most one non-row beat in any eight consecutive beats.
 A row then leaves at most 48 clocks after it arrives, and a correction lands within six clocks of
-the read that found it.
+the read that found it. More non-row beats, in any pattern, change no result and only add to the
+latency as given above.
 
 Control beats and replies
 -------------------------
@@ -74,7 +75,7 @@ first row are zeros. It is accepted only before the first row after a reset, and
 start flag until the next reset. Its reply carries the addressed register's value like a read, so
 its address field must be 8 or less.
 
-These accesses are refused: a write to a read-only register, a read and clear of a register that is
+These accesses are refused: a write to any register other than schedule and enable, a read and clear of a register that is
 not a counter, any access to an address above 8 other than a read of register 9 in
 fec_rx_1000b-eco2, a stream start after the first row or at an address above 8, an undefined op,
 and a schedule or enable write that makes the schedule illegal.
@@ -103,12 +104,14 @@ earlier release, fec_rx_1000b included, refuses address 9, so firmware tells the
 reading it. A write, a read and clear and a stream start at address 9 are refused in every release.
 
 Bits above those listed read as zero and are ignored on a write. The legality rule looks only at
-enabled decoders, so a disabled decoder may hold any position from 0 to 63, and it reads nothing. The counters are 32 bits wide and
+enabled decoders, so a disabled decoder may hold any position from 0 to 63, and it reads nothing.
+An enable of 0 is legal: no decoder reads, and rows leave uncorrected. The counters are 32 bits wide and
 saturate at 2^32 - 1 from release 1.1 on (release 1.0 wrapped, see the specification's counter
 table). After reset the schedule is 0, 6, 12, 18, 24, all decoders are enabled, the counters are
 zero and the stream start flag is clear. The specification's counter table says at which row edge
-each counter counts. A write takes effect before the next row advance, and a read and clear returns
-the count and then clears it.
+each counter counts. After a schedule or enable write, the reads registered at the first row advance
+after the beat, and all later ones, use the new setting. A read and clear returns the count and
+then clears it.
 
 Where requests meet
 -------------------
@@ -120,9 +123,10 @@ a counter event and a read or clear of that counter    never in one cycle: a con
                                                        hold, and counters count only at row
                                                        advances. The read returns every event up
                                                        to the last row advance before the beat.
-a schedule or enable write and decodes in flight       decodes in flight finish and land; the new
-                                                       setting applies to reads from the next row
-                                                       advance on
+a schedule or enable write and decodes in flight       decodes in flight finish and land; the
+                                                       reads registered at the first row advance
+                                                       after the beat, and all later ones, use the
+                                                       new setting
 a schedule write and an enable write in the same       cannot meet: one access per beat. Each write
 cycle                                                  is checked against the other register's value
                                                        at that time
@@ -148,7 +152,7 @@ Reset
 
 A beat is accepted only in a clock in which ``rst_n`` is high. From the first clock edge that
 samples ``rst_n`` low, ``tx_valid`` and ``tx_ctrl`` are low, and the rows, replies and decodes in
-flight are discarded with no output. A control beat in the two clocks before that edge gets no reply
-and its write is undone. The first beat in the clock in which ``rst_n`` is high again is accepted,
+flight are discarded with no output. A control beat in either of the two clocks before the first
+clock with ``rst_n`` low gets no reply, and the reset undoes its write. The first beat in the clock in which ``rst_n`` is high again is accepted,
 and the first row after a reset is row 0. Without a stream start beat the first 29 rows after a reset
 are decoded only through the components of later rows.
