@@ -62,10 +62,11 @@ define views_recipe
 	cp $(2) $(1)/views/fec_rx_scan_chains.tsv
 	for sdc in $(1)/views/fec_rx_*_*.sdc; do \
 	    name=$$(basename $$sdc .sdc); mode=$$(echo $$name | cut -d_ -f3); corner=$$(echo $$name | cut -d_ -f4); \
-	    env -u SIGNOFF_MODE VIEW_SDC=$$sdc VIEW_NETLIST=$(1)/views/fec_rx.v VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    env -u SIGNOFF_MODE VIEW_SDC=$$sdc VIEW_NETLIST=$(1)/views/fec_rx.v VIEW_SPEF=$(1)/views/fec_rx_$$corner.spef \
+	        VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 	        $(OPENROAD) -no_init -exit scripts/check_view_sdc.tcl > $(1)/log/views_check_$$name.log 2>&1 || \
 	        { tail -5 $(1)/log/views_check_$$name.log; exit 1; }; \
-	    tail -1 $(1)/log/views_check_$$name.log; \
+	    grep '^scan_en ' $(1)/log/views_check_$$name.log || true; tail -1 $(1)/log/views_check_$$name.log; \
 	done
 	VIEW_LEF=$(1)/views/fec_rx.lef VIEW_DB=$(1)/6_final.odb \
 	    $(OPENROAD) -no_init -exit scripts/check_view_lef.tcl > $(1)/log/views_check_lef.log 2>&1 || \
@@ -90,15 +91,28 @@ endef
 views: $(ROUTE_BUILD)/6_final.gds
 	$(call views_recipe,$(ROUTE_BUILD),$(ROUTE_BUILD)/scan_chains.tsv)
 
-# the LEF and SDC checks of the views, each seen failing on a bad input
+# the LEF and SDC checks of the views, each seen failing on a bad input: the abstract as handed off
+# up to release 1.4 (keep-out obstructed, no outline), one without the outline, one with a supply
+# pin in the keep-out, an SDC without port delays, and the shift SDC with scan_en held at 1
 check-views-test: $(ROUTE_BUILD)/6_final.odb
 	@mkdir -p $(ROUTE_BUILD)/log
+	! VIEW_LEF=tests/cases/view_lef_keepout_covered.lef VIEW_DB=$< \
+	    $(OPENROAD) -no_init -exit scripts/check_view_lef.tcl > $(ROUTE_BUILD)/log/views_check_lef_keepout_covered.log 2>&1
+	grep 'obstruction on M1 .* lies in the keep-out' $(ROUTE_BUILD)/log/views_check_lef_keepout_covered.log
+	grep 'has no OVERLAP outline' $(ROUTE_BUILD)/log/views_check_lef_keepout_covered.log
 	! VIEW_LEF=tests/cases/view_lef_keepout_open.lef VIEW_DB=$< \
 	    $(OPENROAD) -no_init -exit scripts/check_view_lef.tcl > $(ROUTE_BUILD)/log/views_check_lef_keepout_open.log 2>&1
-	grep 'keep-out .* not covered by obstructions on M1, ' $(ROUTE_BUILD)/log/views_check_lef_keepout_open.log
+	grep 'has no OVERLAP outline' $(ROUTE_BUILD)/log/views_check_lef_keepout_open.log
+	! VIEW_LEF=tests/cases/view_lef_pin_in_keepout.lef VIEW_DB=$< \
+	    $(OPENROAD) -no_init -exit scripts/check_view_lef.tcl > $(ROUTE_BUILD)/log/views_check_lef_pin_in_keepout.log 2>&1
+	grep 'pin VDD on M9 .* lies in the keep-out' $(ROUTE_BUILD)/log/views_check_lef_pin_in_keepout.log
 	! VIEW_SDC=tests/cases/view_sdc_delays_missing.sdc VIEW_NETLIST=$(ROUTE_BUILD)/6_final.v VIEW_CORNER=slow VIEW_MODE=func \
 	    $(OPENROAD) -no_init -exit scripts/check_view_sdc.tcl > $(ROUTE_BUILD)/log/views_check_sdc_delays_missing.log 2>&1
 	grep 'port delays missing' $(ROUTE_BUILD)/log/views_check_sdc_delays_missing.log
+	! VIEW_SDC=tests/cases/view_sdc_shift_scan_en_held.sdc VIEW_NETLIST=$(ROUTE_BUILD)/views/fec_rx.v \
+	    VIEW_SPEF=$(ROUTE_BUILD)/views/fec_rx_slow.spef VIEW_CORNER=slow VIEW_MODE=shift \
+	    $(OPENROAD) -no_init -exit scripts/check_view_sdc.tcl > $(ROUTE_BUILD)/log/views_check_sdc_scan_en_held.log 2>&1
+	grep 'scan_en has no timed setup path in shift' $(ROUTE_BUILD)/log/views_check_sdc_scan_en_held.log
 
 # Every level from a clean checkout to GDS and views, the sign-off command, and our own checks.
 # A failing check does not stop the others, and the last line counts them.

@@ -16,11 +16,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
 
-# Scan enable is held high in shift sign-off, so every flop takes SI and every clock gate is open.
-# Only sign-off sets it, since the flow times both modes from one free scan_en.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# scan_en has no case value here: the tester drops it after the last shift edge and raises it
+# again before the next shift, so its paths to the scan flops' SE pins and to the clock gates'
+# test enable are timed at this period with the input budget below.
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

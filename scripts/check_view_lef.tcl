@@ -1,4 +1,7 @@
-# LEF abstract of the views against the floorplan (VIEW_LEF, and VIEW_DB for outline and keep-out)
+# LEF abstract of the views against the floorplan (VIEW_LEF, and VIEW_DB for outline and keep-out).
+# The footprint is the die less the keep-out: an OVERLAP outline over exactly that, obstructions
+# over settings(abstract_box) less the keep-out on every routing layer, and no obstruction or pin
+# of the block inside the keep-out on any layer.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set_thread_count 1
@@ -24,7 +27,14 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 proc um {value} { return [format %.3f [expr {$value / double($::dbu)}]] }
 
-if {[catch {read_lef -library $lef} message]} { stop "$lef: $message" }
+# The kit's technology LEF declares no OVERLAP layer, and without one OpenDB drops the whole OBS
+# section of the abstract (ODB-0176). The chip top declares it, as this session does.
+if {[$tech findLayer OVERLAP] eq "NULL"} { odb::dbTechLayer_create $tech OVERLAP OVERLAP }
+utl::teeStringBegin
+set status [catch {read_lef -library $lef} message]
+set log [utl::teeStringEnd]
+if {$status} { stop "$lef: $message" }
+if {[regexp {\[(WARNING|ERROR|CRITICAL) [^\]]*\][^\n]*} $log found]} { stop "$lef: $found" }
 set master ""
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findMaster [$block getName]]
@@ -110,12 +120,49 @@ proc covers {boxes region} {
     return 1
 }
 
-# keep-out, in the block's own coordinates
+# keep-out, in the block's own coordinates, and the footprint and obstruction outside it as two boxes
 set keepout [keepout_box $block]
 lassign $keepout x0 y0 x1 y1
 set keepout [list [expr {$x0 - [$die xMin]}] [expr {$y0 - [$die yMin]}] [expr {$x1 - [$die xMin]}] [expr {$y1 - [$die yMin]}]]
+lassign $keepout kx0 ky0 kx1 ky1
+if {$kx1 != [$die dx] || $ky1 != [$die dy]} { stop "the keep-out is not at the north-east corner of the die" }
+set footprint [list [list 0 0 [$die dx] $ky0] [list 0 $ky0 $kx0 [$die dy]]]
+lassign [lmap value $settings(abstract_box) {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
+set blocked [list [list $bx0 $by0 $bx1 $ky0] [list $bx0 $ky0 $kx0 $by1]]
+proc shown_box {box} { return "([join [lmap value $box {um $value}]])" }
+proc inside_keepout {box} {
+    lassign $::keepout kx0 ky0 kx1 ky1
+    return [expr {[$box xMin] < $kx1 && [$box xMax] > $kx0 && [$box yMin] < $ky1 && [$box yMax] > $ky0}]
+}
+
+# OVERLAP outline
+set outline {}
+foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "OVERLAP"} { lappend outline $box }
+}
+if {![llength $outline]} {
+    problem "$lef has no OVERLAP outline"
+} else {
+    foreach region $footprint {
+        if {![covers $outline $region]} { problem "the OVERLAP outline does not cover [shown_box $region]" }
+    }
+    foreach box $outline {
+        if {[inside_keepout $box]} { problem "the OVERLAP outline reaches into the keep-out [shown_box $keepout]" }
+    }
+}
+
+# obstructions: the block area on every routing layer, and nothing inside the keep-out on any layer
 set open {}
 set routing {}
+set layers {}
+foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "OVERLAP"} continue
+    if {$layer ni $layers} { lappend layers $layer }
+    if {[inside_keepout $box]} {
+        problem "obstruction on $layer [shown_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] lies in the keep-out [shown_box $keepout]"
+    }
+}
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     lappend routing [$layer getName]
@@ -123,10 +170,21 @@ foreach layer [$tech getLayers] {
     foreach box [$master getObstructions] {
         if {[$box getTechLayer] eq $layer} { lappend boxes $box }
     }
-    if {![covers $boxes $keepout]} { lappend open [$layer getName] }
+    foreach region $blocked {
+        if {![covers $boxes $region]} { lappend open [$layer getName]; break }
+    }
 }
 if {[llength $open]} {
-    problem "keep-out ([join [lmap value $keepout {um $value}]]) not covered by obstructions on [join $open {, }]"
+    problem "block area [join [lmap region $blocked {shown_box $region}] { and }] not covered by obstructions on [join $open {, }]"
+}
+
+# pins
+foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[inside_keepout $box]} { problem "pin [$mterm getName] on [[$box getTechLayer] getName] lies in the keep-out [shown_box $keepout]" }
+        }
+    }
 }
 
 if {$failures} {
@@ -134,4 +192,6 @@ if {$failures} {
     exit 1
 }
 puts "pass: $lef has [llength [$master getMTerms]] pins, signal pins on $settings(pin_layer) at their edges ($ordered bus bits in order),\
-VDD and VSS on [lindex $settings(supply_layers) end], and the keep-out obstructed on [join $routing {, }]"
+VDD and VSS on [lindex $settings(supply_layers) end], an OVERLAP outline of the die less the keep-out [shown_box $keepout],\
+obstructions over [join [lmap region $blocked {shown_box $region}] { and }] on [join $routing {, }], and no obstruction\
+or pin in the keep-out on any of [llength $layers] layers"

@@ -1,4 +1,7 @@
-# One SDC of the views read alone (VIEW_SDC, VIEW_NETLIST, VIEW_CORNER, VIEW_MODE)
+# One SDC of the views read alone (VIEW_SDC, VIEW_NETLIST, VIEW_CORNER, VIEW_MODE). In func, scan_en
+# is held at 0. In shift it is free, and with the corner's parasitics (VIEW_SPEF) its paths to
+# every scan flop's SE pin and every clock gate's test enable are timed for setup and hold, with
+# their worst slack printed; a missing path or a negative slack fails.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 proc fail {message} {
@@ -72,8 +75,7 @@ file delete $written
 set clocks [get_clocks -quiet clk]
 if {![llength $clocks]} { fail "$sdc: no clock clk" }
 if {![get_property $clocks is_propagated]} { fail "$sdc: clk is not propagated" }
-set value [dict get {func 0 shift 1} $mode]
-if {![regexp "set_case_analysis $value \[^\n\]*scan_en" $text]} { fail "$sdc: scan_en is not held at $value in $mode" }
+if {$mode eq "func" && ![regexp "set_case_analysis 0 \[^\n\]*scan_en" $text]} { fail "$sdc: scan_en is not held at 0 in func" }
 
 # Each port but clk needs a -max and a -min delay on clk. write_sdc gives one line for each
 # port and bound, or one line for both where they are equal.
@@ -101,4 +103,45 @@ foreach port [get_ports *] {
     incr ports
 }
 if {[llength $missing]} { fail "$sdc: [llength $missing] port delays missing, first [lrange $missing 0 4]" }
-puts "pass: $sdc reads alone in $mode at $corner, scan_en at $value, $ports ports with -max and -min delays on clk"
+if {$mode eq "func"} {
+    puts "pass: $sdc reads alone in func at $corner, scan_en at 0, $ports ports with -max and -min delays on clk"
+    exit 0
+}
+
+# shift: scan_en's paths with the corner's parasitics
+if {![info exists ::env(VIEW_SPEF)]} { fail "VIEW_SPEF is not set" }
+if {![file readable $::env(VIEW_SPEF)]} { fail "$::env(VIEW_SPEF) is missing" }
+if {[catch {read_spef $::env(VIEW_SPEF)} message]} { fail "$::env(VIEW_SPEF): $message" }
+set gates 0
+set flops 0
+foreach inst [get_cells -hierarchical *] {
+    set cell [get_property $inst ref_name]
+    if {[string match SDF* $cell]} { incr flops }
+    if {[string match ICG* $cell]} { incr gates }
+}
+set expected [expr {$flops + $gates}]
+set figures {}
+foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set count [llength $ends]
+    if {$count == 0} { fail "$sdc: scan_en has no timed $check path in shift at $corner" }
+    set worst ""
+    foreach path $ends {
+        set slack [get_property $path slack]
+        if {$slack eq "INF" || $slack eq ""} { fail "$sdc: scan_en's $check path to [get_full_name [get_property $path endpoint]] has no slack" }
+        if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name [get_property $path endpoint]]] }
+    }
+    if {$count != $expected} {
+        fail "$sdc: scan_en reaches $count endpoints for $check in shift at $corner, not the $flops scan flops and $gates clock gates"
+    }
+    lappend figures $check [lindex $worst 0] [lindex $worst 1] $count
+}
+set negative 0
+foreach {check slack endpoint count} $figures {
+    puts [format "scan_en %s at %s: worst slack %.1f ps to %s, %d endpoints" $check $corner $slack $endpoint $count]
+    if {$slack < 0} { set negative 1 }
+}
+if {$negative} { fail "$sdc: scan_en misses its timing in shift at $corner" }
+puts "pass: $sdc reads alone in shift at $corner, scan_en free and timed to $expected endpoints ($flops scan flops,\
+$gates clock gates), $ports ports with -max and -min delays on clk"

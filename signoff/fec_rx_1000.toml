@@ -14,7 +14,7 @@ gds = "build/fec_rx_1000/route/6_final.gds"
 name = "func"
 sdc = ["constraints/fec_rx_1000_func.sdc"]
 
-# scan shift at 100 MHz, scan_en held at 1
+# scan shift at 100 MHz; scan_en is free, so that its own paths are timed
 [[mode]]
 name = "shift"
 sdc = ["constraints/fec_rx_shift.sdc"]

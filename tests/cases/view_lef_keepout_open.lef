@@ -1,5 +1,5 @@
 # fec_rx abstract cut down to a few pins, with the keep-out (120.528 76.680 to the corner) left open
-# on every layer, must fail make check-views-test
+# on every layer but no OVERLAP outline: must fail make check-views-test
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
