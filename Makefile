@@ -105,7 +105,7 @@ check-views-test: $(ROUTE_BUILD)/6_final.odb
 	grep 'has no OVERLAP outline' $(ROUTE_BUILD)/log/views_check_lef_keepout_open.log
 	! VIEW_LEF=tests/cases/view_lef_pin_in_keepout.lef VIEW_DB=$< \
 	    $(OPENROAD) -no_init -exit scripts/check_view_lef.tcl > $(ROUTE_BUILD)/log/views_check_lef_pin_in_keepout.log 2>&1
-	grep 'pin VDD on M9 .* lies in the keep-out' $(ROUTE_BUILD)/log/views_check_lef_pin_in_keepout.log
+	grep 'pin VDD on M9 lies in the keep-out' $(ROUTE_BUILD)/log/views_check_lef_pin_in_keepout.log
 	! VIEW_SDC=tests/cases/view_sdc_delays_missing.sdc VIEW_NETLIST=$(ROUTE_BUILD)/6_final.v VIEW_CORNER=slow VIEW_MODE=func \
 	    $(OPENROAD) -no_init -exit scripts/check_view_sdc.tcl > $(ROUTE_BUILD)/log/views_check_sdc_delays_missing.log 2>&1
 	grep 'port delays missing' $(ROUTE_BUILD)/log/views_check_sdc_delays_missing.log
