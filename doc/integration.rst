@@ -19,8 +19,10 @@ views/release-1.4/fec_rx.lef.
 
 Outline and keep-out. The block is a rectangle of 192.348 by 96.120 um. The north-east corner, from
 (152.118, 57.780) to (192.348, 96.120), is the keep-out for the lane monitor, the same 40.230 by
-38.340 um box as fec_rx's. The block has no rows, cells, wires or supply metal there, and its LEF
-obstructs every layer over the whole die, M1 to M9 and Pad. The supply pins are the M9 straps of
+38.340 um box as fec_rx's. The block has no rows, cells, wires or supply metal there. Its LEF
+abstract leaves the corner out as fec_rx's does (Outline and pins): an L-shaped OVERLAP outline of
+the die less the corner, and on every layer obstructions over the same L, from the die's south edge
+up. The supply pins are the M9 straps of
 VDD and VSS, 1.6 um wide at a 10.8 um pitch, as in fec_rx.
 
 Pins. Every signal pin is on M4 at the die edge, each bus in bit order from the south, with each
@@ -231,11 +233,21 @@ supply pins are those of fec_rx.
 Outline and pins
 ----------------
 
-The block is a rectangle of 160.758 by 115.020 um, fixed at RTL freeze (run 006). The north-east
-corner, from (120.528, 76.680) to (160.758, 115.020), is a keep-out for the lane's process and
-temperature monitor. The block has no cells, no wires and no supply metal there, and its LEF
-obstructs every layer over it, M1 to M9 and Pad. The monitor's owner must agree any supply shapes
-that enter it.
+The block's outline is a rectangle of 160.758 by 115.020 um, fixed at RTL freeze (run 006). The
+north-east corner, from (120.528, 76.680) to (160.758, 115.020), is a keep-out for the lane's
+process and temperature monitor, which belongs to another owner. The block has no cells, no wires
+and no supply metal there, and its footprint leaves the corner out. The LEF abstract (``CLASS
+BLOCK``, ``SIZE 160.758 BY 115.02``) gives the footprint as an OVERLAP polygon, the L of the die
+less the corner, and obstructs the same L on every layer it lists, the implant layers, M1 to M9 and
+Pad, from 0.715 um up. No obstruction and no pin of the block lies in the corner.
+
+To place the monitor, the chip top reads the abstract with a technology LEF that declares the
+OVERLAP layer (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``), places fec_rx, and places the monitor
+inside the corner. The kit's technology LEF has those lines commented out. Read with it, OpenROAD
+warns that the layer is undefined (ODB-0176) and drops the abstract's whole OBS section, so the
+block shows no obstruction at all. A tool that takes the SIZE rectangle as the footprint, and not
+the OVERLAP outline, sees the monitor overlapping fec_rx. The monitor's pins, wires and supply in
+the corner are the chip top's to route, on any layer.
 
 Every signal pin is on M4 at the die edge, and each data bit sits on the row of its bit-slice
 registers, so the buses run in bit order from south to north. Put the lane DSP on the west side and
@@ -316,7 +328,10 @@ Reset and modes
 
 ``rst_n`` is synchronous and active low, and it must meet the 425 ps input budget like any other
 input. Hold ``scan_en`` low in functional operation. In shift mode every clock gate is open and every
-flop takes its scan input.
+flop takes its scan input. The tester drops ``scan_en`` after the last shift edge and raises it again
+before the next shift, within the 3 ns input budget of the shift mode. Sign-off's shift mode leaves
+``scan_en`` free, so its paths to the SE pins of the scan flops (spare flops included) and to the
+test enable of the seven clock gates are timed there for setup and hold at every corner.
 
 The 16 scan chains start at scan_in[k] on the west edge and end at scan_out[k] on the east edge. The
 flops were stitched by location from west to east and stitched again in leaf order once the tree
@@ -394,37 +409,38 @@ Views
 
 ``make eco1-views`` writes every view of the release 1.1 database into build/eco1/views, and
 ``make views`` those of release 1.0 into build/route/views. make signoff runs both. The release 1.1
-views of run 009 are:
+views of run 017 are:
 
 =============================== ============== =================================================
 file                            bytes          contents
 =============================== ============== =================================================
 fec_rx.gds                      94,061,842     layout, register files as empty cells
-fec_rx.lef                      44,181         abstract: pins, obstructions, M9 supply pins,
-                                               equal to the committed release 1.0 abstract
+fec_rx.lef                      44,773         abstract: pins, L-shaped outline and obstructions,
+                                               M9 supply pins, equal to the committed release
+                                               1.0 abstract
 fec_rx.v                        6,641,409      netlist without filler and tap cells
 fec_rx_slow.lib, _typical,      about 226,000  timing models at SS, TT and FF, from extracted
 _fast                                          parasitics, without port driving cells
-fec_rx_slow.spef, _typical,     103,543,304    parasitics, each (one set of rules serves all three)
+fec_rx_slow.spef, _typical,     103,543,307    parasitics, each (one set of rules serves all three)
 _fast
-fec_rx_func_slow.sdc and five   1,628 to 1,675 standalone constraints per mode and corner
+fec_rx_func_slow.sdc and five   1,656 to 1,830 standalone constraints per mode and corner
 more
 fec_rx_slices.tsv               60,824         slice sites in block coordinates
 fec_rx_scan_chains.tsv          225,646        order of the 16 scan chains, unchanged
 port_figures.txt                1,730          port figures of the timing models
-MANIFEST.txt                                   sizes and sha256 of the above, commit and run
+MANIFEST.txt                                   sizes and sha256 of the above, and the commit
 =============================== ============== =================================================
 
-Each SDC stands alone for one mode and corner. It names the clock, uncertainties, derates, the
-case value of scan_en for its mode and the port drive and load. Its port delays are the
-specification's budgets, counted from the clock at one register, the one nearest the mean clock
-arrival. This is how sign-off times the ports. There a port delay has that register as its
-reference pin, and OpenSTA takes the register's late clock arrival for a ``-max`` delay and its
+Each SDC stands alone for one mode and corner. It names the clock, uncertainties, derates, the case
+value 0 of scan_en in the func mode (scan_en is free in shift) and the port drive and load. Its port
+delays are the specification's budgets, counted from the clock at one register, the one nearest the
+mean clock arrival. This is how sign-off times the ports. There a port delay has that register as
+its reference pin, and OpenSTA takes the register's late clock arrival for a ``-max`` delay and its
 early arrival for a ``-min`` delay. The SDC writes both arrivals of its corner as numbers, for
 example 333.9 ps and 289.0 ps at u_window.g_entry[26].shifted_valid[0] at SS. They lie 22.4 ps
 either side of the mean at SS, 16.4 ps at TT and 13.1 ps at FF, mostly from the 5% late and early
-derates on the clock path. The release 1.0 views counted every delay from the mean, so their
-input slack was higher and their output slack lower than sign-off's by about those amounts.
+derates on the clock path. The release 1.0 views counted every delay from the mean, so their input
+slack was higher and their output slack lower than sign-off's by about those amounts.
 
 The ECO moved no clock buffer, and the release 1.1 SDCs of run 009 take arrivals within 0.4 ps of
 these (333.9 and 289.0 ps at SS, at a neighbouring window register). We read each SDC alone in
@@ -447,35 +463,35 @@ func   fast     input setup   326.95         326.91           -0.05
 func   fast     output setup  413.66         413.71           +0.05
 func   fast     input hold    29.00          29.04            +0.04
 func   fast     output hold   26.87          26.84            -0.04
-shift  slow     input setup   6473.22        6473.24          +0.02
-shift  slow     output setup  6789.31        6841.05          +51.74
-shift  slow     input hold    55.77          55.72            -0.04
-shift  slow     output hold   72.27          72.31            +0.04
-shift  typical  input setup   6616.37        6616.35          -0.02
-shift  typical  output setup  6845.69        6881.76          +36.07
-shift  typical  input hold    38.04          38.05            +0.01
-shift  typical  output hold   43.15          43.14            -0.01
-shift  fast     input setup   6685.29        6685.24          -0.05
-shift  fast     output setup  6876.99        6903.27          +26.28
-shift  fast     input hold    29.00          29.04            +0.04
-shift  fast     output hold   26.87          26.84            -0.04
 =====  =======  ============  =============  ===============  ===============
 
-Every functional figure and three of the four in shift agree within 0.05 ps, which is the
-rounding of the arrivals to 0.1 ps. Output setup in shift does not, and the standalone figure is
-optimistic by 26 to 52 ps. In sign-off its worst path starts at a register behind a clock gate
-(g_decoder[4].u_decoder.stage2_first[4] to scan_out[15]). The shift SDC holds scan_en at 1. With
-the kit's SEQ Liberty, OpenSTA then disables the clock gate's unconditional CLK to GCLK arc,
-because the gate's conditional fall arc (``when : "(ENA) + (!ENA * SE)"``) is true. The rising
-clock no longer reaches the gated registers, which are left unclocked (7,085 unconstrained
-endpoints at SS), and the worst output path reported is from u_egress.tx_data[15] to
-scan_out[1]. Sign-off reads a copy of the SEQ Liberty in which that arc has no condition, so every
-gate passes the clock in shift. Read with that copy in place of the kit's, the shift SDCs agree
-with sign-off within 0.05 ps in all four figures at every corner.
+Every functional figure agrees within 0.05 ps, which is the rounding of the arrivals to 0.1 ps.
 
-A chip top that times the shift mode with the kit Liberty will therefore find the gated registers
-of fec_rx unclocked, and their shift paths untimed. Sign-off's output setup slack in shift, not
-the standalone figure, is the one to budget against.
+In the shift mode scan_en is free, in sign-off and in the standalone SDCs alike. Run 016 read the
+shift SDCs of its release 1.0 views alone in the same way, with the kit Liberty, and compared them
+with sign-off's timing of the same database (the slack items of ``signoff run``):
+
+=======  ==============================  =============  ===============
+corner   slack                           sign-off (ps)  standalone (ps)
+=======  ==============================  =============  ===============
+slow     input setup (scan_en to SE)     4906.2         4906.20
+slow     output setup                    6789.3         6789.29
+slow     output hold                     72.27          72.31
+typical  input setup (scan_en to SE)     5351.5         5351.47
+typical  output setup                    6845.7         6845.72
+typical  output hold                     43.15          43.14
+fast     input setup (scan_en to SE)     5588.8         5588.71
+fast     output setup                    6877.0         6877.04
+fast     output hold                     26.87          26.83
+=======  ==============================  =============  ===============
+
+They agree to the 0.1 ps that sign-off prints. The worst output path in shift starts at a register
+behind a clock gate (g_decoder[4].u_decoder.stage2_first[4] to scan_out[15]) in both. With scan_en
+held at 1, as the shift SDCs had it up to release 1.4, OpenSTA disabled the kit clock gate's
+unconditional CLK to GCLK arc, because the gate's conditional fall arc (``when : "(ENA) + (!ENA *
+SE)"``) was then true, and the standalone reading left the gated registers unclocked (run 008). A
+chip top that holds scan_en at 1 in its own shift mode, with the kit Liberty, will find the same;
+with scan_en free they are timed.
 
 To hold the slice registers in a chip top that flattens the block or places it again, run
 scripts/check_slices.tcl on the top's database with the sites table of the views, the block's

@@ -290,7 +290,10 @@ Data flows from west to east, and the floorplan follows it. The outline is a rec
 wide to 1 high, sized at RTL freeze so that the synthesized cells and the macros fill 50% of the
 core outside the keep-out. The keep-out is the north-east corner, a quarter of the width by a third of the height. It
 holds the lane's process and temperature monitor, which belongs to another owner, so it has no rows,
-no cells, no signal wires and no supply metal of this block on any layer.
+no cells, no signal wires and no supply metal of this block on any layer. The block's LEF abstract
+leaves it out: its OVERLAP outline is the die less the keep-out, an L, and no obstruction or pin of
+the block lies in the keep-out on any layer, so that the chip top can place the monitor there and
+route to it.
 
 ============================ ==============================================================
 zone                         contents
@@ -353,7 +356,7 @@ outline                      192.348 by 96.120 um, 2 wide to 1 high: 348 rows of
 keep-out                     40.230 by 38.340 um in the north-east corner, from (152.118,
                              57.780) to the die's corner: the same monitor as fec_rx's, so
                              the same box. No rows, cells, signal wires or supply metal of
-                             the block, and every layer obstructed in the abstract
+                             the block, and the abstract leaves it out as fec_rx's does
 pins                         rx_data, rx_valid, rx_ctrl, clk, rst_n, scan_en and scan_in on
                              the west edge; tx_data, tx_valid, tx_ctrl and scan_out on the
                              east edge below the keep-out; each bus in fec_rx's bit order
