@@ -13,8 +13,8 @@ Release 1.4: fec_rx_wide for the 400G cable chip
 fec_rx_wide is the block for the four-lane 400G cable chip, whose lane pitch leaves about 96 um of
 height per lane. It has release 1.1's function (saturating counters), fec_rx's ports, clock,
 modes, port budgets and latencies, and spare cells as in fec_rx_1000b, on an outline 2 wide to 1
-high. The figures below are run 014's (the trial); the release run will confirm them. Take its
-views from build/fec_rx_wide/route/views of ``make signoff``; its LEF is committed as
+high. The figures below are run 014's (the trial); the release run, run 017, gave the same recorded
+figures. Take its views from build/fec_rx_wide/route/views of ``make signoff``; its LEF is committed as
 views/release-1.4/fec_rx.lef.
 
 Outline and keep-out. The block is a rectangle of 192.348 by 96.120 um. The north-east corner, from

@@ -132,19 +132,19 @@ off up to release 1.4 (scan_en held at 1, tests/cases), it found no timed setup 
 
 From the views' checks (slow and fast corners; the typical one lies between them):
 
-========================= ============== ============= =========== ===========================
-level                     setup at SS    hold at FF    endpoints   worst setup endpoint
-========================= ============== ============= =========== ===========================
-fec_rx                    +4,906.2 ps    +38.5 ps      4,177       u_control.counter_q[104]
+========================= ============== ============= ===========
+level                     setup at SS    hold at FF    endpoints
+========================= ============== ============= ===========
+fec_rx                    +4,906.2 ps    +38.5 ps      4,177
 fec_rx-eco1               +4,903.8 ps    +38.7 ps      4,177
-fec_rx_1000               +5,170.9 ps    +20.8 ps      4,177       result_virtual[1]
+fec_rx_1000               +5,170.9 ps    +20.8 ps      4,177
 fec_rx_1000b              +5,088.8 ps    +21.7 ps      4,254
 fec_rx_1000b-eco2         +5,088.4 ps    +23.0 ps      4,254
-fec_rx_wide               +4,442.3 ps    +27.8 ps      4,266       spare_0_flop
-========================= ============== ============= =========== ===========================
+fec_rx_wide               +4,442.3 ps    +27.8 ps      4,266
+========================= ============== ============= ===========
 
 Endpoints are the SE pins of the scan flops (spare flops included) and the clock gates' test
-enable.
+enable. Run 017 gives the worst endpoints.
 
 Sign-off's own shift items agree. For fec_rx, the worst setup path in shift is now scan_en to
 u_control.counter_q[104]/SE, at +4,906.2 ps at SS, +5,351.5 at TT and +5,588.8 at FF. Its shift

@@ -66,6 +66,28 @@ run commit     E, cells  stage      WNS     TNS     hold WNS overflow  DRC   are
                          sign-off                                            7,142 cells
 015 b90564e    5, 55,526 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
                                                                              7,115 cells
+016 5d43da9    5, 55,412 sign-off   +34.9   0       +13.1    0         0     18,490 die,     1,005, 0.000  55,796
+                                                                             7,106 cells
+016 5d43da9    5, 55,582 ECO,       +31.9   0       +13.5    -         0     18,490 die,     1,005, 0.000  56,167
+                         sign-off                                            7,142 cells
+016 5d43da9    5, 55,526 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
+                                                                             7,115 cells
+016 5d43da9    5, 55,526 sign-off   +20.5   0       +9.6     0         0     18,490 die,     1,005, 0.000  57,217
+                                                                             7,247 cells
+016 5d43da9    5, 56,110 ECO,       +21.2   0       +14.1    -         0     18,490 die,     1,005, 0.000  57,217
+                         sign-off                                            7,247 cells
+017 5d43da9    5, 55,412 sign-off   +34.9   0       +13.1    0         0     18,490 die,     1,005, 0.000  55,796
+                                                                             7,106 cells
+017 5d43da9    5, 55,582 ECO,       +31.9   0       +13.5    -         0     18,490 die,     1,005, 0.000  56,167
+                         sign-off                                            7,142 cells
+017 5d43da9    5, 55,526 sign-off   +20.6   0       +13.5    0         0     18,490 die,     1,005, 0.000  56,012
+                                                                             7,115 cells
+017 5d43da9    5, 55,526 sign-off   +20.5   0       +9.6     0         0     18,490 die,     1,005, 0.000  57,217
+                                                                             7,247 cells
+017 5d43da9    5, 56,110 ECO,       +21.2   0       +14.1    -         0     18,490 die,     1,005, 0.000  57,217
+                         sign-off                                            7,247 cells
+017 5d43da9    5, 55,526 sign-off   +33.7   0       +13.7    0         0     18,488 die,     1,005, 0.000  56,997
+                                                                             7,232 cells
 === ========== ========= ========== ======= ======= ======== ========= ===== =============== ============= =======
 
 Run 003's slack is at global route, run 004's on extracted parasitics; its DRC count is the
@@ -92,7 +114,11 @@ trial of fec_rx_wide, the block on a 2:1 outline: its first pass (fec_rx_wide's 
 the spare clusters kept clear of the keep-out, passed both; its global-route rows give the flow's
 own slack on estimated parasitics, which its repair holds above a 10 ps margin. Run 015 is the first of the
 two runs of release 1.4's release run: releases 1.0 to 1.2 on commit b90564e, every recorded
-figure equal to run 013's. Each run that decided something has a record in this folder, named by its number.
+figure equal to run 013's. Run 016 is the first build and sign-off with the L-shaped abstract and
+scan_en timed in the shift mode: five levels passed sign-off, and the machine was replaced before
+fec_rx_wide's sign-off ended. Run 017 is release 1.4's release run, both phases on commit 5d43da9:
+all six levels, with the final netlists and DEFs of run 016 (as far as its record keeps their
+sha256) and, but for scan_en's endpoints, the recorded figures of the earlier runs. Each run that decided something has a record in this folder, named by its number.
 
 RTL freeze
 ----------

@@ -7,8 +7,8 @@ row to the host-side RS encoder. It runs on one 937.5 MHz clock on ASAP7 and is 
 flat block of about 55,000 cells and ten fakeregfile macros. Its speed grade fec_rx_1000 (release
 1.2) is the same block with saturating counters, closed at 1000 MHz on the same outline and pins,
 and fec_rx_1000b (release 1.3) is the speed grade with spare cells, the part for tape-out, with a
-first metal-only fix, fec_rx_1000b-eco2, that adds a revision register. fec_rx_wide (release 1.4,
-in progress) is release 1.1's function at 937.5 MHz on an outline 2 wide to 1 high, with spare
+first metal-only fix, fec_rx_1000b-eco2, that adds a revision register. fec_rx_wide (release 1.4)
+is release 1.1's function at 937.5 MHz on an outline 2 wide to 1 high, with spare
 cells, for a four-lane 400G cable chip.
 
 ![fec_rx floorplan](doc/layout.png)
@@ -22,13 +22,12 @@ The eight virtual-buffer banks stand in two columns on the west with the syndrom
 them, the window fills the centre with the decoders around it, and the two delay-line macros stand
 on the east below the keep-out in the north-east corner. Unnamed gates take the unit of the cells
 they drive. The release 1.1 ECO adds 365 small gates beside their neighbours and moves nothing.
-doc/layout_1000b.png draws fec_rx_1000b the same way (run 013), from before the spares had a colour
-of their own, so its 77 spare clusters are among the grey cells; the release run of release 1.4
-draws it again with them in purple.
+doc/layout_1000b.png draws fec_rx_1000b the same way (runs 016 and 017 draw it alike), with its 77
+spare clusters in purple.
 
 ![fec_rx_wide floorplan](doc/layout_wide.png)
 
-doc/layout_wide.png is fec_rx_wide's final database from run 014, with the same legend and the
+doc/layout_wide.png is fec_rx_wide's final database from run 017, with the same legend and the
 spare cells in purple: the banks in the west 35 um, the window over the centre with the decoders
 east of it and under the keep-out, and the two delay-line halves staggered below the keep-out.
 
@@ -42,39 +41,31 @@ Each release is named by the commit of its release run. The repository carries n
 | 1.1 | fec_rx-eco1 | signoff/fec_rx_eco1.toml | run 009 | cf24990 |
 | 1.2 | fec_rx_1000 | signoff/fec_rx_1000.toml | run 011 | f84ff92 |
 | 1.3 | fec_rx_1000b, fec_rx_1000b-eco2 | signoff/fec_rx_1000b.toml, signoff/fec_rx_1000b_eco2.toml | run 013 | 745144c |
-| 1.4 | fec_rx_wide | signoff/fec_rx_wide.toml | not yet run (trial: run 014) | - |
+| 1.4 | fec_rx_wide | signoff/fec_rx_wide.toml | run 017 | 5d43da9 |
 
-Run 013 rebuilt releases 1.0 to 1.2 from the same commit, and their final netlists and DEFs equal
-run 011's byte for byte.
+Run 017 also rebuilt releases 1.0 to 1.3 on commit 5d43da9. Their final netlists and DEFs equal
+run 015's (releases 1.0 to 1.2) and run 016's (release 1.3) byte for byte, and their recorded
+sign-off figures equal their release runs' except for scan_en's endpoints. Their views, with the
+abstract and shift SDC of that commit, are the ones to hand off.
 
 ## Status
 
-Release 1.4 is in progress. fec_rx_wide is built and signed off in its trial, run 014, on the
-scripts of commit b90564e:
+All six levels are signed off on commit 5d43da9 (run 017). Release 1.4 is released with it, and
+releases 1.0 to 1.3 were built and signed off again on the same commit, so the chip top takes the
+views of every level from a build of 5d43da9. Views written before it carry an abstract that
+covers the monitor's keep-out and a shift SDC with scan_en held at 1.
 
-```
-SIGNOFF PASS fec_rx_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
-```
+Every level's LEF abstract leaves the lane monitor's keep-out out: an L-shaped OVERLAP outline of
+the die less the keep-out, and obstructions over the same L on every layer, none in the keep-out
+(integration notes, Outline and pins). Sign-off's shift mode times scan_en at 100 MHz, for setup
+and hold, to the SE pins of every scan flop and spare flop and to the test enable of the clock
+gates (integration notes, Reset and modes).
 
-(with `--record`, which writes the record instead of comparing it), and again without it once its
-rows were committed:
-
-```
-SIGNOFF PASS fec_rx_wide: 30 passed; not applicable: frozen, antenna, levels, faults
-```
-
-Our own checks passed on it. Its release run is two clean `make signoff` runs of commit b90564e (`SIGNOFF_PHASE=1`, releases
-1.0 to 1.2, and `SIGNOFF_PHASE=2`, releases 1.3 and 1.4). The first, run 015, passed 42 of 42
-steps in 154 minutes; its three SIGNOFF lines and their `--release` runs passed, and `--record`
-left every recorded figure of the three levels equal to run 013's (runs, run 015). The second has
-not been run, and release 1.4 is not released until it has.
-
-Release 1.3 is signed off. Run 013 built all five levels from a clean clone of commit
-745144c with an empty build folder: release 1.0 from the locked RTL, the release 1.1 ECO on
-its routed database, the speed grade fec_rx_1000, the tape-out part fec_rx_1000b with spare cells,
-and its metal-only ECO fec_rx_1000b-eco2. Its `SIGNOFF_ARGS=--record make signoff` passed all
-72 steps (the five builds, the five sign-off runs, our own checks on the five databases,
-the views and the reports) in 212.3 minutes and read
+Run 017 is the release run: two clean `make signoff` runs of commit 5d43da9 with
+`SIGNOFF_ARGS=--record`, each from an empty build folder in a clone of its own beside the current
+locked files. `SIGNOFF_PHASE=1` (releases 1.0 to 1.2) passed 42 of 42 steps in 169.4 minutes, and
+`SIGNOFF_PHASE=2` (releases 1.3 and 1.4) 47 of 47 steps in 175.2 minutes; the second began while the
+first ran its last sign-off and checks. They read
 
 ```
 SIGNOFF PASS fec_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -82,9 +73,10 @@ SIGNOFF PASS fec_rx-eco1: 30 passed; not applicable: antenna, levels, faults, re
 SIGNOFF PASS fec_rx_1000: 29 passed; not applicable: frozen, antenna, levels, faults, record
 SIGNOFF PASS fec_rx_1000b: 29 passed; not applicable: frozen, antenna, levels, faults, record
 SIGNOFF PASS fec_rx_1000b-eco2: 30 passed; not applicable: antenna, levels, faults, record
+SIGNOFF PASS fec_rx_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
 ```
 
-`signoff run CONFIG --release` on the same build read
+and `signoff run CONFIG --release` on the same builds
 
 ```
 SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -92,16 +84,26 @@ SIGNOFF PASS fec_rx-eco1: 31 passed; not applicable: antenna, levels, faults
 SIGNOFF PASS fec_rx_1000: 30 passed; not applicable: frozen, antenna, levels, faults
 SIGNOFF PASS fec_rx_1000b: 30 passed; not applicable: frozen, antenna, levels, faults
 SIGNOFF PASS fec_rx_1000b-eco2: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS fec_rx_wide: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
+`--record` changed two figures in each level's rows of runs/signoff.csv:
+the timed endpoints grew by scan_en's, and the exceptions fell from 2 to 1, as the shift mode no
+longer holds scan_en. Every other recorded figure is as before. The final netlists and DEFs of
+releases 1.0 to 1.2 equal run 015's byte for byte, and those of fec_rx_1000b, its ECO level and
+fec_rx_wide have the sha256 digits that the partial run 016 noted (runs, runs 016 and 017).
+
+scan_en's worst slack in shift is in the targets table below, from the views' checks of run 017;
+every level meets it with room, so no ECO was needed. Our own checks passed on all six levels.
+
 signoff/pending is empty. The RTL of release 1.0 is frozen at commit 37aca50 and locked, and the
-outline at 160.758 x 115.020 um. The final netlists and DEFs of releases 1.0 to 1.2 from run 013
-are byte-equal to run 011's.
+outline at 160.758 x 115.020 um.
 
 | target | specification | release 1.0 | release 1.1 | fec_rx_1000 | fec_rx_1000b | fec_rx_1000b-eco2 | fec_rx_wide |
 |---|---|---|---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 937.5 MHz, slack >= 0 | +34.9 ps | +31.9 ps, every mode and corner | +20.6 ps at 1000 MHz | +20.5 ps at 1000 MHz | +21.2 ps at 1000 MHz | +33.7 ps |
 | hold, 8 ps uncertainty | slack >= 0 | +13.1 ps at FF, +37.6 ps at SS | +13.5 ps at FF, +36.5 ps at SS | +13.5 ps at FF, +36.0 ps at SS | +9.6 ps at FF, +34.3 ps at SS | +14.1 ps at FF, +35.2 ps at SS | +13.7 ps at FF, +36.8 ps at SS |
+| scan_en in shift, 100 MHz, 0 to 3 ns budget | slack >= 0 | setup +4,906.2 ps at SS, hold +38.5 ps at FF | +4,903.8 ps, +38.7 ps | +5,170.9 ps, +20.8 ps | +5,088.8 ps, +21.7 ps | +5,088.4 ps, +23.0 ps | +4,442.3 ps, +27.8 ps |
 | clock pin slew at TT | at most 60 ps | 46.0 ps | 46.0 ps | 37.0 ps | 37.0 ps | 37.0 ps | 43.1 ps |
 | port registers against the mean clock arrival | within 5% of the period | 45.4 ps at SS | 45.3 ps at SS (limit 53.3) | 22.4 ps at SS (limit 50) | 14.8 ps at SS (limit 50) | 14.4 ps at SS | 37.8 ps at SS (limit 53.3) |
 | die area (outline fixed at RTL freeze) | at most 18,491 um2 | 18,490 um2, 160.758 x 115.020 um | the same | the same, LEF equal to release 1.0's | the same, LEF equal | the same, LEF equal | 18,488.5 um2, 192.348 x 96.120 um (its own outline), LEF committed |
@@ -110,14 +112,15 @@ are byte-equal to run 011's.
 | static IR drop per rail | at most 2% | 0.86% VDD, 0.97% VSS | 0.86% VDD, 0.97% VSS | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.79% VDD, 0.84% VSS (goal 1.0%) | 0.77% VDD, 0.81% VSS (goal 1.0%) |
 | slew, capacitance, fanout | Liberty limits | pass | pass | pass | pass | pass | pass |
 | slice registers after routing | within 1 um of site | 1,005 of 1,005 at their sites (0.000 um) | the same | the same | the same | the same | 1,005 of 1,005 at their sites (0.000 um) |
-| keep-out | no cells, wires or supply metal | empty, all layers obstructed | the same | the same | the same | the same | its own 40.230 x 38.340 um box, empty, all layers obstructed |
+| keep-out | no cells, wires or supply metal | empty, and left out of the abstract (L-shaped outline, no obstruction or pin there) | the same | the same | the same | the same | its own 40.230 x 38.340 um box, empty, left out of its abstract |
 | DRC and LVS | kit deck clean | pass (DRC on 41 of the die's 204 windows, as the command draws them; LVS traces metal to pins, as ASAP7 has no LVS deck) | pass, the same | pass, the same | pass, the same | pass, the same | pass, the same (DRC on 40 of 200 windows) |
 | throughput | one row per cycle | 1.0 rows per cycle (bench workload) | the same | the same | the same | the same | the same |
 | row latency, rx to tx | at most 48 clocks | 42 (48 at the allowed hold density) | the same | the same | the same | the same | the same |
 | cells | about 50,000 | 55,412 synthesized, 49,643 without buffers, 55,796 placed | 55,582 in files.synth, 49,777 without buffers, 56,167 placed | 55,526 synthesized, 56,012 placed | 55,526 synthesized, 57,217 placed (924 spares) | 56,110 in files.synth, 57,217 placed (22 spares used) | 55,526 synthesized, 56,997 placed (1,068 spares) |
 | power, func workload at SS | (not a target) | 73.8 mW (12.2 mW standard cells, 61.6 mW register files) | 73.8 mW, the same split | 79.0 mW at 1000 MHz (65.7 mW register files) | 79.4 mW at 1000 MHz (65.7 mW register files) | 79.4 mW | 74.4 mW (61.6 mW register files) |
 
-Every figure in the table is run 013's, except fec_rx_wide's, which are run 014's (the trial). Verification (model, cases, bench, coverage, mutants, the
+Every figure in the table is run 017's. They equal the figures of run 013 for releases 1.0 to 1.3
+and of run 014's second pass for fec_rx_wide, which runs/signoff.csv records. Verification (model, cases, bench, coverage, mutants, the
 saturation test and the revision test) is described in the verification document (fec_rx
 verification), and what the chip top needs in the integration notes.
 
@@ -130,7 +133,8 @@ at 937.5 MHz on an outline of 192.348 by 96.120 um, 2 wide to 1 high at fec_rx's
 cells as in fec_rx_1000b. It has fec_rx's SDCs, ports, latencies and every target of requirement
 6; its own outline and keep-out take the place of requirement 5's, and the specification states
 them (specification, fec_rx_wide: the outline for a second chip). What the new chip's top needs is
-in the integration notes (Release 1.4: fec_rx_wide for the 400G cable chip). The trial is run 014.
+in the integration notes (Release 1.4: fec_rx_wide for the 400G cable chip). The trial is run 014,
+and its release run is run 017.
 
 fec_rx_wide runs through the fec_rx flow, not a copy of it. Every value of the released scripts
 that assumed fec_rx's shape is now a setting whose default is fec_rx's, and flow/fec_rx_wide.tcl
@@ -334,10 +338,6 @@ times, the worst paths and the views.
 
 ## What is open
 
-- Release 1.4's release run has not been completed: its first run (run 015, `SIGNOFF_PHASE=1` on
-  b90564e) passed, and the second (`SIGNOFF_PHASE=2` on the same commit, then `signoff run
-  --release` on fec_rx_1000b, fec_rx_1000b_eco2 and fec_rx_wide) has not been run. Until then
-  fec_rx_wide is signed off in its trial only (run 014).
 - Run 013's build folder did not survive the change of machine, and no record kept hashes of its
   final netlists and DEFs, so the release run can show releases 1.0 to 1.3 equal to run 013 only
   by their recorded sign-off figures (runs/signoff.csv), not byte for byte. Release 1.0's stages up
@@ -388,9 +388,11 @@ times, the worst paths and the views.
   so counts part of the register files' power twice. The chip top should budget the whole 73.8 mW
   per lane for fec_rx, 79.0 mW for fec_rx_1000 and 79.4 mW for fec_rx_1000b (integration notes,
   Power).
-- Shift-mode output setup in the standalone SDCs reads 26 to 52 ps better than sign-off with the
-  kit Liberty, whose clock-gate arc leaves the gated registers unclocked with scan_en at 1
-  (integration notes, Views).
+- The abstract's footprint is an OVERLAP outline, and the kit's technology LEF declares no
+  OVERLAP layer (its lines are commented out). Read with that LEF, OpenROAD drops the abstract's
+  whole OBS section with warning ODB-0176, so the chip top must declare the layer (integration
+  notes, Outline and pins). Placing and routing the monitor in the corner at a top was not tried
+  here; the LEF check reads the outline, obstructions and pins only.
 - Mutant survivors 10, 11 and 108 (109 in the release 1.0 draw, 107 in the ECO level's) are argued
   equivalent, not caught (verification document). No mutant of the draw lies in the saturation logic, which the
   saturation test covers instead.
@@ -405,14 +407,17 @@ speed grade into build/fec_rx_1000/route/views, `make fec_rx_1000b-views` those 
 part into build/fec_rx_1000b/route/views, and `make eco2-views` those of its metal fix into
 build/fec_rx_1000b_eco2/views, each Liberty corner in a session of its own.
 `make signoff` runs all six: the GDS with
-the register files as empty cells, the LEF abstract (pins on M4 in bit order, every layer
-obstructed over the keep-out, VDD and VSS on M9), the netlist without filler and tap cells, SPEF
+the register files as empty cells, the LEF abstract (pins on M4 in bit order, VDD and VSS on M9,
+an L-shaped OVERLAP outline of the die less the keep-out and obstructions over the same L on every
+layer, none in the keep-out), the netlist without filler and tap cells, SPEF
 and a Liberty timing model for the slow, typical and fast corners, a standalone SDC for each mode
 and corner, the slice sites, the scan chain order, the port figures of the models, and a manifest
-with sizes and sha256 sums. Each SDC is read back alone and the LEF is checked against the
-floorplan, both also on a bad input. The standalone SDCs count the port budgets from sign-off's
-reference register, and reproduce sign-off's port slack within 0.05 ps except shift output setup
-(integration notes, Views). `make fec_rx_wide-views` writes those of fec_rx_wide into
+with sizes and sha256 sums. Each SDC is read back alone, in shift with the corner's SPEF and
+scan_en's paths to every SE pin and clock gate timed for setup and hold, and the LEF is checked
+against the floorplan, both also on bad inputs (the abstract and the shift SDC as handed off up to
+release 1.4 among them). The standalone SDCs count the port budgets from sign-off's
+reference register, and reproduce sign-off's port slack within 0.05 ps in func and to the 0.1 ps that sign-off prints in
+shift (integration notes, Views). `make fec_rx_wide-views` writes those of fec_rx_wide into
 build/fec_rx_wide/route/views. The release 1.0 LEF and the release 1.4 LEF are committed, under
 views/.
 
@@ -466,12 +471,9 @@ and `SIGNOFF_PHASE=2 make signoff` releases 1.3 and 1.4 alone (with release 1.0'
 slice sites, against which fec_rx_1000b is held), each from an empty build folder; unset, both run
 in turn. Its steps keep the threads in use within 15, and no two detailed routes run at
 once, since each takes about 20 GB of the machine's 47. A stage reruns only when the content of one
-of its inputs changed. On this machine (15 cores, 47 GB) run 013 took 212.3 minutes from an
-empty build folder: both placements 9, release 1.0 to its views 41, the ECO with its views 15
-(release 1.0's sign-off beside it, 19), the speed grade to its views 55 (fec_rx_1000b's placement,
-release 1.1's sign-off and our own checks of both beside it), fec_rx_1000b to its views 59 (the
-speed grade's sign-off, checks and reports beside it), the metal ECO with its views 20
-(fec_rx_1000b's sign-off beside it), and the ECO level's sign-off and the last checks 10.
+of its inputs changed. On this machine (15 cores, 47 GB) run 017 took 169.4 minutes for
+`SIGNOFF_PHASE=1` and 175.2 minutes for `SIGNOFF_PHASE=2`, each from an empty build folder; the
+second began when the first had 10 minutes of sign-off and checks left (runs, run 017).
 
 Other targets: `make cases`, `make bench`, `make synth`, `make picture PICTURE_DB=...`,
 `make report-hold-buffers`, `make report-clock-groups`, `make check-views-test`.
@@ -499,7 +501,6 @@ inputs. It takes the flow through placement (global placement without timing dri
 short) with the syntheses of both ECO levels and both speed grades and fec_rx_wide's stages up to
 its slice sites beside it, runs `signoff run --early` on the five synthesized netlists and on the
 placed database, and runs our own floorplan, cell, reset and scan checks, each also on a bad input
-that must fail. On a clean clone of commit f352901 with an empty HOME it passed 35 steps in 23 min
-58 s, at low priority beside release 1.0's detailed route in run 015; on the commit before the
-wide level's design-file fix it passed 34 of 35 in 17 min 50 s, failing the wide level's early sdc
-item on the speed grade's clock target, which that fix corrected.
+that must fail. On a clean clone of commit 5d43da9 with an empty HOME it passed 35 of 35 steps in
+1,563 s, at low priority beside release 1.0's detailed route in run 017. The views' checks need a routed
+database, so CI does not run them; `make check-views-test` and the views targets do.
