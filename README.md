@@ -44,7 +44,8 @@ Each release is named by the commit of its release run. The repository carries n
 | 1.4 | fec_rx_wide | signoff/fec_rx_wide.toml | run 017 | 5d43da9 |
 
 Run 017 also rebuilt releases 1.0 to 1.3 on commit 5d43da9. Their final netlists and DEFs equal
-run 015's (releases 1.0 to 1.2) and run 016's (release 1.3) byte for byte, and their recorded
+run 015's byte for byte (releases 1.0 to 1.2) or have the sha256 digits that run 016 noted
+(release 1.3), and their recorded
 sign-off figures equal their release runs' except for scan_en's endpoints. Their views, with the
 abstract and shift SDC of that commit, are the ones to hand off.
 
